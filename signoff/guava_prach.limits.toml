@@ -1,0 +1,83 @@
+# Guava-PRACH: the specification's sign-off limits for the flat macro guava_prach.
+# Modes: func (functional) and shift (scan shift at 100 MHz, scan_en = 1).
+kind = "block"
+kit = "asap7"                      # corners: SS 0.63 V 100 C (setup), TT, FF (hold)
+cells = 100000                     # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 3.0                  # static drop on each rail
+
+[routing]
+top_layer = "M7"                   # signals on M1 to M7
+top_supply_layer = "M9"            # supply mesh on M8 and M9
+
+[power]                            # macro power assumed for the static drop
+macro_mw.fakeram_256x128 = 3.0     # single-port
+macro_mw.fakeram_256x64 = 3.0      # single-port
+macro_mw.fakeregfile_128x64 = 2.0  # two-port
+macro_mw.fakeregfile_64x64 = 2.0   # two-port
+
+# Clocks. [hold, setup] uncertainty in ns.
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941                  # 1.0625 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 4.0                    # 250 MHz, asynchronous to core_clk
+uncertainty_ns = [0.008, 0.120]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.030]
+
+# Port budgets, [min, max] in ns, counted from the mean clock arrival.
+[[timing.port]]
+name = "s_axis_tone_*"             # tone stream, west; the front end abuts
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "m_axis_detection_*"        # detections, east; the DSP cluster is across the die
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "cfg_*"                     # register port, south, on cfg_clk
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"                         # any other port in functional mode (clocks, resets, scan)
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"                         # every port in scan shift
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Throughput: a full occasion (ingest, two neighbor root pairs, our own pair) at NPEAK = 2.
+[[goal]]
+figure = "bench_occasion_cycles"   # from the workload run's line 'FIGURE occasion_cycles N'
+max = 70000
