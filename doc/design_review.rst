@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written.
+Each row gives a failing case that the review worked through, the fix now
+in the specification, and the test or run that shows the fix. A second
+review of the plan added the cases marked R2. The results are those of the
+runs named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A neighbor preamble at an 839-rate delay of 26 samples peaks at bin
+       31.73; rebuilt at the integer bin 32 it falls by only 8.3 dB.
+     - High
+     - Bins k-1, k and k+1 are captured, the offset is estimated to 1/64
+       bin, the phase step carries 10 fraction bits, and the amplitude is
+       corrected by the Dirichlet gain.
+     - Suppression sweep of the model in 1/16-sample steps; bench runs
+       ``workload`` and ``passes``, bit-exact with fractional delays.
+   * - DR-2
+     - Three strong preambles A > B > C on one neighbor root at NPEAK = 2:
+       a second pass on a stale list recaptures A and B and never cancels C.
+     - High
+     - The search keeps a ranked list of PASS_LIMIT x NPEAK entries, and
+       pass k takes entries (k-1) NPEAK + 1 to k NPEAK.
+     - Bench run ``passes`` with three and five strong preambles.
+   * - DR-3
+     - The kit's single-port model ORs each write: 0x00F0 written over
+       0x0100 stores 0x01F0.
+     - High
+     - The project's own models of all four macro types overwrite and read
+       one cycle after the enable.
+     - Every bench run overwrites residual, profile and delay-line words;
+       gate simulation names the own models.
+   * - DR-4
+     - Ncs = 13: one preamble peaks near a window edge and also reports
+       the next window.
+     - High
+     - Window starts are rounded to the nearest bin, and a peak must be the
+       largest bin within two bins either side across window and quarter
+       edges.
+     - Search unit test; bench run ``windows``.
+   * - DR-5
+     - A root reload takes about 40 us; refused while busy, twelve
+       occasions miss a 1 ms subframe.
+     - Medium
+     - Each root slot has a loaded flag, and firmware reloads a slot once
+       the sequencer has finished with it.
+     - Bench run ``reload``.
+   * - DR-6
+     - A reset at beat 400 of antenna 1 splits every later occasion across
+       two carriers.
+     - High
+     - Antennas arrive in the order 0 to 3, an antenna-0 packet starts a
+       new occasion, and after an error packets are dropped up to the next
+       antenna-0 packet.
+     - Bench runs ``errors`` and ``core_reset``.
+   * - DR-7
+     - An IFFT shift written between search and capture doubles the
+       captured amplitude, and the canceller leaves the interferer in.
+     - High
+     - A START bit, and every per-occasion register copied to a shadow at
+       the start.
+     - Bench run ``shadows``.
+   * - DR-8
+     - With the held address and data running from the ports to core flops,
+       the crossing bound leaves -0.86 ns.
+     - High
+     - Address, write flag and data are captured in register-clock flops,
+       and read data and error are loaded into register-clock flops before
+       the acknowledge.
+     - Early sign-off run on sdc, constrained and exceptions in both modes.
+   * - DR-9
+     - A reset with five records queued under backpressure leaves the FIFO
+       clock gate closed, and stale records leave after reset.
+     - High
+     - Each clock gate enable of a register that needs reset is ORed with
+       the synchronized reset.
+     - Detect unit test; bench run ``core_reset``; the four-state run.
+   * - DR-10
+     - 52 real 16x16 products at about 520 cells each put the block near
+       58,000 cells, not 49,000.
+     - Medium
+     - The estimate is 58,000 at NPEAK = 2; the first synthesis reports
+       cells by unit and sets NPEAK.
+     - First synthesis, in the README.
+   * - DR-11
+     - A 900 ps stage has -74 ps of slack once uncertainty, scan setup and
+       derates are taken off the 941 ps period.
+     - Medium
+     - Stage targets are set as slack: about 600 to 780 ps of logic between
+       flops, 650 ps or less into a macro.
+     - Stage-slack script at placement.
+   * - DR-12
+     - The band under the four residual banks would be 78% full.
+     - Medium
+     - The rotator moves east, and no region is planned above 60% density.
+     - Density-by-region script and the congestion map at placement.
+   * - DR-13
+     - A synchronous reset on every flop costs about 8,000 cells and 30 ps
+       a stage.
+     - Medium
+     - Only control, valid, counter and pointer flops take the reset.
+     - Gate simulation from random starts; lost-reset mutants.

@@ -1,0 +1,10 @@
+"""Sizes shared by the Guava-PRACH model and the package guava_pkg."""
+
+NPEAK = 2
+PASS_LIMIT_MAX = 4
+LIST_DEPTH = PASS_LIMIT_MAX * NPEAK
+TONES = 839
+POINTS = 1024
+ANTENNAS = 4
+RESIDUAL_WORDS = 210
+ROOT_SLOT_WORDS = 84
