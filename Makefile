@@ -1,0 +1,32 @@
+# Guava-PRACH build
+
+PYTHON ?= python3
+BUILD ?= build
+THREADS ?= 8
+
+include tools/tools.mk
+
+RTL_FILES = $(shell $(PYTHON) scripts/filelist.py files)
+MACRO_MODELS = $(wildcard rtl/models/*.v)
+UNITS = $(notdir $(wildcard tests/unit/*))
+
+.PHONY: lint units cases ci unit-%
+
+# lint the whole design
+lint:
+	@echo "lint: $(words $(RTL_FILES)) files"
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module guava_prach $(RTL_FILES) $(MACRO_MODELS) tests/models/ICGx2_ASAP7_75t_L.v
+
+# unit test: vectors from the model, then the simulator
+unit-%:
+	@echo "unit $*: vectors"
+	@mkdir -p $(BUILD)/unit/$*
+	$(PYTHON) tests/unit/$*/vectors.py $(BUILD)/unit/$*
+	@echo "unit $*: simulation"
+	cd $(BUILD)/unit/$* && $(SIMULATOR) $(SIMULATOR_FLAGS) -F $(CURDIR)/tests/unit/$*/files.f --top $*_tb +vectors=$(CURDIR)/$(BUILD)/unit/$* --seed 1
+
+units: $(addprefix unit-,$(UNITS))
+
+# regenerate the testbench cases from the model
+cases:
+	$(PYTHON) model/cases.py tests/cases

@@ -1,0 +1,3 @@
+../../../rtl/guava_sincos_table.sv
+../../../rtl/guava_sincos.sv
+sincos_tb.sv
