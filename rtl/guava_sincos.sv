@@ -14,14 +14,15 @@ module guava_sincos (
   wire [9:0] folded = octant_odd ? (10'd512 - remainder) : remainder;
 
   reg [1:0] stage1_quadrant;
+  reg       stage1_swap;
 
   always @(posedge clock) begin
     stage1_quadrant <= quadrant;
+    stage1_swap <= octant_odd;
   end
 
   // The table decode loads each index bit with a few hundred gates, so every
-  // table bit gets its own copy of the index, and every output bit its own
-  // copy of the swap flag.
+  // table bit gets its own copy of the index.
   wire [14:0] stage2_cosine_bits;
   wire [14:0] stage2_sine_bits;
 
@@ -30,8 +31,6 @@ module guava_sincos (
     for (bit_index = 0; bit_index < 15; bit_index = bit_index + 1) begin : g_slice
       reg  [9:0]  stage1_cosine_index;
       reg  [9:0]  stage1_sine_index;
-      reg         stage1_cosine_swap;
-      reg         stage1_sine_swap;
       wire [14:0] cosine_table_cosine;
       wire [14:0] cosine_table_sine;
       wire [14:0] sine_table_cosine;
@@ -42,8 +41,6 @@ module guava_sincos (
       always @(posedge clock) begin
         stage1_cosine_index <= folded;
         stage1_sine_index <= folded;
-        stage1_cosine_swap <= octant_odd;
-        stage1_sine_swap <= octant_odd;
       end
 
       guava_sincos_table u_cosine_table (
@@ -59,12 +56,9 @@ module guava_sincos (
       );
 
       // take each table bit from its own copy
-      wire cosine_bit = cosine_table_cosine[bit_index];
-      wire sine_bit = sine_table_sine[bit_index];
-
       always @(posedge clock) begin
-        stage2_cosine <= stage1_cosine_swap ? sine_bit : cosine_bit;
-        stage2_sine <= stage1_sine_swap ? cosine_bit : sine_bit;
+        stage2_cosine <= cosine_table_cosine[bit_index];
+        stage2_sine <= sine_table_sine[bit_index];
       end
 
       assign stage2_cosine_bits[bit_index] = stage2_cosine;
@@ -72,36 +66,38 @@ module guava_sincos (
     end
   endgenerate
 
-  reg [1:0] stage2_quadrant_cosine;
-  reg [1:0] stage2_quadrant_sine;
+  // pick each output from the table values or their negatives
+  reg [3:0] stage2_cosine_select;
+  reg [3:0] stage2_sine_select;
+
+  wire [3:0] quadrant_onehot = 4'b0001 << stage1_quadrant;
+  wire       swap = stage1_swap;
 
   always @(posedge clock) begin
-    stage2_quadrant_cosine <= stage1_quadrant;
-    stage2_quadrant_sine <= stage1_quadrant;
+    stage2_cosine_select[0] <= (quadrant_onehot[0] & ~swap) | (quadrant_onehot[3] & swap);
+    stage2_cosine_select[1] <= (quadrant_onehot[0] & swap) | (quadrant_onehot[3] & ~swap);
+    stage2_cosine_select[2] <= (quadrant_onehot[1] & swap) | (quadrant_onehot[2] & ~swap);
+    stage2_cosine_select[3] <= (quadrant_onehot[1] & ~swap) | (quadrant_onehot[2] & swap);
+    stage2_sine_select[0] <= (quadrant_onehot[0] & swap) | (quadrant_onehot[1] & ~swap);
+    stage2_sine_select[1] <= (quadrant_onehot[0] & ~swap) | (quadrant_onehot[1] & swap);
+    stage2_sine_select[2] <= (quadrant_onehot[2] & swap) | (quadrant_onehot[3] & ~swap);
+    stage2_sine_select[3] <= (quadrant_onehot[2] & ~swap) | (quadrant_onehot[3] & swap);
   end
 
-  // rotate by the quadrant
-  wire signed [15:0] positive_cosine = {1'b0, stage2_cosine_bits};
-  wire signed [15:0] positive_sine = {1'b0, stage2_sine_bits};
-  wire signed [15:0] negative_cosine = -positive_cosine;
-  wire signed [15:0] negative_sine = -positive_sine;
+  wire [15:0] positive_cosine = {1'b0, stage2_cosine_bits};
+  wire [15:0] positive_sine = {1'b0, stage2_sine_bits};
+  wire [15:0] negative_cosine = -positive_cosine;
+  wire [15:0] negative_sine = -positive_sine;
 
   always @(posedge clock) begin
-    case (stage2_quadrant_cosine)
-      2'd0: cosine <= positive_cosine;
-      2'd1: cosine <= negative_sine;
-      2'd2: cosine <= negative_cosine;
-      default: cosine <= positive_sine;
-    endcase
-  end
-
-  always @(posedge clock) begin
-    case (stage2_quadrant_sine)
-      2'd0: sine <= positive_sine;
-      2'd1: sine <= positive_cosine;
-      2'd2: sine <= negative_sine;
-      default: sine <= negative_cosine;
-    endcase
+    cosine <= ({16{stage2_cosine_select[0]}} & positive_cosine)
+            | ({16{stage2_cosine_select[1]}} & positive_sine)
+            | ({16{stage2_cosine_select[2]}} & negative_cosine)
+            | ({16{stage2_cosine_select[3]}} & negative_sine);
+    sine <= ({16{stage2_sine_select[0]}} & positive_cosine)
+          | ({16{stage2_sine_select[1]}} & positive_sine)
+          | ({16{stage2_sine_select[2]}} & negative_cosine)
+          | ({16{stage2_sine_select[3]}} & negative_sine);
   end
 
 endmodule
