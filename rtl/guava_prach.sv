@@ -510,7 +510,6 @@ module guava_prach
     .power_profile_write_data  (power_profile_write_data),
     .search_profile_enable     (search_profile_enable),
     .search_profile_address    (search_profile_address),
-    .profile_read_data         (profile_read_data),
     .register_request          (register_bank_request),
     .register_select           (register_bank_select),
     .register_antenna          (register_bank_antenna),
