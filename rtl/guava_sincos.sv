@@ -1,6 +1,8 @@
 // Cosine and sine of a 12-bit angle
 
-module guava_sincos (
+module guava_sincos #(
+  parameter integer ZERO_BITS = 0
+) (
   input  wire        clock,
   input  wire [11:0] angle,
   output reg  [15:0] cosine,
@@ -12,6 +14,10 @@ module guava_sincos (
   wire       octant_odd = angle[9];
   wire [9:0] remainder = {1'b0, angle[8:0]};
   wire [9:0] folded = octant_odd ? (10'd512 - remainder) : remainder;
+
+  // Callers whose angles are multiples of 2^ZERO_BITS keep only the upper
+  // index bits in the copies below, since synthesis keeps constant registers.
+  localparam integer INDEX_BITS = 10 - ZERO_BITS;
 
   reg [1:0] stage1_quadrant;
   reg       stage1_swap;
@@ -29,8 +35,8 @@ module guava_sincos (
   genvar bit_index;
   generate
     for (bit_index = 0; bit_index < 15; bit_index = bit_index + 1) begin : g_slice
-      reg  [9:0]  stage1_cosine_index;
-      reg  [9:0]  stage1_sine_index;
+      reg  [INDEX_BITS-1:0] stage1_cosine_index;
+      reg  [INDEX_BITS-1:0] stage1_sine_index;
       wire [14:0] cosine_table_cosine;
       wire [14:0] cosine_table_sine;
       wire [14:0] sine_table_cosine;
@@ -39,18 +45,18 @@ module guava_sincos (
       reg         stage2_sine;
 
       always @(posedge clock) begin
-        stage1_cosine_index <= folded;
-        stage1_sine_index <= folded;
+        stage1_cosine_index <= folded[9:ZERO_BITS];
+        stage1_sine_index <= folded[9:ZERO_BITS];
       end
 
       guava_sincos_table u_cosine_table (
-        .index  (stage1_cosine_index),
+        .index  ({stage1_cosine_index, {ZERO_BITS{1'b0}}}),
         .cosine (cosine_table_cosine),
         .sine   (cosine_table_sine)
       );
 
       guava_sincos_table u_sine_table (
-        .index  (stage1_sine_index),
+        .index  ({stage1_sine_index, {ZERO_BITS{1'b0}}}),
         .cosine (sine_table_cosine),
         .sine   (sine_table_sine)
       );
