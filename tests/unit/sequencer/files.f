@@ -1,0 +1,5 @@
+../../../rtl/guava_pkg.sv
+../../models/ICGx2_ASAP7_75t_L.v
+../../../rtl/guava_clock_gate.sv
+../../../rtl/guava_sequencer.sv
+sequencer_tb.sv
