@@ -1,9 +1,11 @@
 // Residual, root and profile bank ports
 
-module guava_bank_select (
+module guava_bank_select
+  import guava_pkg::*;
+(
   input  wire         clock,
   input  wire         reset,
-  input  wire [1:0]   residual_owner,
+  input  wire [2*OWNER_COPIES-1:0] residual_owner,
 
   input  wire         ingest_write,
   input  wire [1:0]   ingest_antenna,
@@ -74,7 +76,7 @@ module guava_bank_select (
   // register accesses take free cycles only
   wire roots_engine = rotator_roots_enable | canceller_roots_enable;
   wire profile_engine = power_profile_enable | search_profile_enable;
-  wire residual_free = (residual_owner == OWNER_INGEST) & ~ingest_write;
+  wire residual_free = (residual_owner[1:0] == OWNER_INGEST) & ~ingest_write;
 
   reg register_grant_select;
 
@@ -89,24 +91,25 @@ module guava_bank_select (
 
   assign register_grant = register_request & register_grant_select;
 
-  // residual banks
+  // residual banks, each with seven copies of the owner: one for the
+  // controls and address, six for the write data
   genvar bank;
+  genvar group;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_residual
-      wire ingest_hit = ingest_write & (ingest_antenna == bank);
-      wire rotator_hit = rotator_residual_enable & (rotator_residual_antenna == bank);
-      wire register_hit = register_grant & (register_select == SELECT_RESIDUAL) & (register_antenna == bank);
-      reg         enable;
-      reg         write;
-      reg [7:0]   address;
-      reg [127:0] write_data;
+      wire [1:0] owner = residual_owner[2*(7*bank) +: 2];
+      wire       ingest_hit = ingest_write & (ingest_antenna == bank);
+      wire       rotator_hit = rotator_residual_enable & (rotator_residual_antenna == bank);
+      wire       register_hit = register_grant & (register_select == SELECT_RESIDUAL) & (register_antenna == bank);
+      reg        enable;
+      reg        write;
+      reg [7:0]  address;
 
       always @(*) begin
         enable = 1'b0;
         write = 1'b0;
         address = register_address;
-        write_data = ingest_data;
-        case (residual_owner)
+        case (owner)
           OWNER_ROTATOR: begin
             enable = rotator_hit;
             address = rotator_residual_address;
@@ -115,7 +118,6 @@ module guava_bank_select (
             enable = canceller_residual_enable;
             write = canceller_residual_write;
             address = canceller_residual_address;
-            write_data = canceller_residual_write_data[bank*128 +: 128];
           end
           default: begin
             if (ingest_hit) begin
@@ -132,7 +134,16 @@ module guava_bank_select (
       assign residual_enable[bank] = enable;
       assign residual_write[bank] = write;
       assign residual_address[bank*8 +: 8] = address;
-      assign residual_write_data[bank*128 +: 128] = write_data;
+
+      // select the write data in groups of at most 22 bits
+      for (group = 0; group < 6; group = group + 1) begin : g_data
+        localparam integer LOW = group * 22;
+        localparam integer WIDTH = (group == 5) ? 18 : 22;
+        wire [1:0] data_owner = residual_owner[2*(7*bank + 1 + group) +: 2];
+
+        assign residual_write_data[bank*128 + LOW +: WIDTH] = (data_owner == OWNER_CANCELLER) ?
+          canceller_residual_write_data[bank*128 + LOW +: WIDTH] : ingest_data[LOW +: WIDTH];
+      end
     end
   endgenerate
 

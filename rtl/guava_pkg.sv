@@ -16,4 +16,7 @@ package guava_pkg;
   localparam integer RESIDUAL_WORDS = 210;
   localparam integer ROOT_SLOT_WORDS = 84;
 
+  // copies of the residual bank owner, seven for each bank
+  localparam integer OWNER_COPIES = 28;
+
 endpackage

@@ -88,7 +88,7 @@ module guava_prach
   wire [2:0]  slot_in_use;
   wire [2:0]  slot_done;
   wire        engine_busy;
-  wire [1:0]  residual_owner;
+  wire [2*OWNER_COPIES-1:0] residual_owner;
 
   // unit commands and completions
   wire        rotator_start;

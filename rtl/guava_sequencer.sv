@@ -18,7 +18,7 @@ module guava_sequencer
   output reg  [2:0]  slot_done,
   output reg         engine_busy,
   output reg         residual_release,
-  output reg  [1:0]  residual_owner,
+  output wire [2*OWNER_COPIES-1:0] residual_owner,
 
   output reg         rotator_start,
   output reg  [1:0]  rotator_slot,
@@ -214,7 +214,6 @@ module guava_sequencer
       slot_done <= 3'b000;
       engine_busy <= 1'b0;
       residual_release <= 1'b0;
-      residual_owner <= OWNER_INGEST;
       detect_end <= 1'b0;
     end else begin
       occasion_start <= start_fire;
@@ -234,16 +233,30 @@ module guava_sequencer
       end else begin
         slot_done <= 3'b000;
       end
-
-      if (issue_correlate | issue_capture) begin
-        residual_owner <= OWNER_ROTATOR;
-      end else if (issue_cancel) begin
-        residual_owner <= OWNER_CANCELLER;
-      end else if (rotator_finish | cancel_finish) begin
-        residual_owner <= OWNER_INGEST;
-      end
     end
   end
+
+  // Each copy of the bank owner drives one group of bank selects, to bound fanout.
+  genvar copy;
+  generate
+    for (copy = 0; copy < OWNER_COPIES; copy = copy + 1) begin : g_owner
+      reg [1:0] owner_copy;
+
+      always @(posedge unit_clock) begin
+        if (reset) begin
+          owner_copy <= OWNER_INGEST;
+        end else if (issue_correlate | issue_capture) begin
+          owner_copy <= OWNER_ROTATOR;
+        end else if (issue_cancel) begin
+          owner_copy <= OWNER_CANCELLER;
+        end else if (rotator_finish | cancel_finish) begin
+          owner_copy <= OWNER_INGEST;
+        end
+      end
+
+      assign residual_owner[2*copy +: 2] = owner_copy;
+    end
+  endgenerate
 
   // unit start pulses
   always @(posedge unit_clock) begin
