@@ -118,7 +118,7 @@ module guava_detect (
 
       guava_clock_gate u_entry_gate (
         .clock       (unit_clock),
-        .enable      (pop | write),
+        .enable      (pop | write | reset),
         .scan_enable (scan_enable),
         .gated_clock (entry_clock)
       );
@@ -126,9 +126,18 @@ module guava_detect (
       always @(posedge entry_clock) begin
         if (write) begin
           data <= push_data;
-          last <= close;
         end else begin
           data <= next_data;
+        end
+      end
+
+      // clear the last flag in reset, so that tlast is never unknown
+      always @(posedge entry_clock) begin
+        if (reset) begin
+          last <= 1'b0;
+        end else if (write) begin
+          last <= close;
+        end else begin
           last <= next_last;
         end
       end
