@@ -5,6 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 
 include tools/tools.mk
+include tools/bench.mk
 
 RTL_FILES = $(shell $(PYTHON) scripts/filelist.py files)
 MACRO_MODELS = $(wildcard rtl/models/*.v)

@@ -74,7 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=passes",
+      "+test=windows",
+      "+test=reload",
+      "+test=errors",
+      "+test=shadows",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=backpressure",
+      "+test=saturation",
+      "+test=no_neighbors",
+      "+test=start_wait"
     ]
   },
   "spec": "doc/specification.rst",
