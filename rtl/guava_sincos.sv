@@ -37,10 +37,8 @@ module guava_sincos #(
     for (bit_index = 0; bit_index < 15; bit_index = bit_index + 1) begin : g_slice
       reg  [INDEX_BITS-1:0] stage1_cosine_index;
       reg  [INDEX_BITS-1:0] stage1_sine_index;
-      wire [14:0] cosine_table_cosine;
-      wire [14:0] cosine_table_sine;
-      wire [14:0] sine_table_cosine;
-      wire [14:0] sine_table_sine;
+      wire        cosine_bit;
+      wire        sine_bit;
       reg         stage2_cosine;
       reg         stage2_sine;
 
@@ -49,22 +47,23 @@ module guava_sincos #(
         stage1_sine_index <= folded[9:ZERO_BITS];
       end
 
-      guava_sincos_table u_cosine_table (
+      guava_sincos_table #(
+        .COLUMN (bit_index)
+      ) u_cosine_table (
         .index  ({stage1_cosine_index, {ZERO_BITS{1'b0}}}),
-        .cosine (cosine_table_cosine),
-        .sine   (cosine_table_sine)
+        .value  (cosine_bit)
       );
 
-      guava_sincos_table u_sine_table (
+      guava_sincos_table #(
+        .COLUMN (15 + bit_index)
+      ) u_sine_table (
         .index  ({stage1_sine_index, {ZERO_BITS{1'b0}}}),
-        .cosine (sine_table_cosine),
-        .sine   (sine_table_sine)
+        .value  (sine_bit)
       );
 
-      // take each table bit from its own copy
       always @(posedge clock) begin
-        stage2_cosine <= cosine_table_cosine[bit_index];
-        stage2_sine <= sine_table_sine[bit_index];
+        stage2_cosine <= cosine_bit;
+        stage2_sine <= sine_bit;
       end
 
       assign stage2_cosine_bits[bit_index] = stage2_cosine;
