@@ -3,6 +3,7 @@
 module guava_detect (
   input  wire        clock,
   input  wire        reset,
+  input  wire        port_reset,
   input  wire        scan_enable,
   input  wire        record_valid,
   output wire        record_ready,
@@ -36,7 +37,7 @@ module guava_detect (
 
   // the ports are closed while the unit is in reset
   assign record_ready = ~full & ~ending & ~reset;
-  assign out_valid = ~count_is[0] & ~reset;
+  assign out_valid = ~count_is[0] & ~port_reset;
   assign idle = count_is[0] & ~held_valid & ~ending;
 
   wire accept = record_valid & record_ready;

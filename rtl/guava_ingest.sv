@@ -3,6 +3,7 @@
 module guava_ingest (
   input  wire         clock,
   input  wire         reset,
+  input  wire        port_reset,
   input  wire         scan_enable,
 
   input  wire         tone_valid,
@@ -49,7 +50,7 @@ module guava_ingest (
   reg [31:0] lane3;
 
   // No beat is taken in a cycle in which the core reset is asserted, even before the flops see it.
-  assign tone_ready = ready & ~reset;
+  assign tone_ready = ready & ~port_reset;
 
   wire accept = tone_valid & tone_ready;
 

@@ -48,6 +48,16 @@ module guava_prach
     .reset_out  (core_reset)
   );
 
+  // The ports' ready and valid are masked in reset by a copy of the core
+  // reset synchronizer that drives nothing else, so that they stay fast.
+  wire core_port_reset;
+
+  guava_reset_sync u_core_port_reset_sync (
+    .clock      (core_clk),
+    .reset_in_n (core_rst_n),
+    .reset_out  (core_port_reset)
+  );
+
   guava_reset_sync u_cfg_reset_sync (
     .clock      (cfg_clk),
     .reset_in_n (cfg_rst_n),
@@ -215,6 +225,7 @@ module guava_prach
   guava_ingest u_ingest (
     .clock            (core_clk),
     .reset            (core_reset),
+    .port_reset       (core_port_reset),
     .scan_enable      (scan_en),
     .tone_valid       (s_axis_tone_tvalid),
     .tone_ready       (s_axis_tone_tready),
@@ -399,6 +410,7 @@ module guava_prach
   guava_detect u_detect (
     .clock        (core_clk),
     .reset        (core_reset),
+    .port_reset   (core_port_reset),
     .scan_enable  (scan_en),
     .record_valid (record_valid),
     .record_ready (record_ready),

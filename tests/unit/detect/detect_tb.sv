@@ -19,6 +19,7 @@ module detect_tb;
   guava_detect dut (
     .clock        (clock),
     .reset        (reset),
+    .port_reset   (reset),
     .scan_enable  (1'b0),
     .record_valid (record_valid),
     .record_ready (record_ready),

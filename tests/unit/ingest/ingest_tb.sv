@@ -27,6 +27,7 @@ module ingest_tb;
   guava_ingest dut (
     .clock            (clock),
     .reset            (reset),
+    .port_reset       (reset),
     .scan_enable      (scan_enable),
     .tone_valid       (tone_valid),
     .tone_ready       (tone_ready),
