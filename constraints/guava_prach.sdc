@@ -33,8 +33,10 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # mode
 if {$mode eq "shift"} {
+  # Hold scan_en high, because the chains shift in this mode.
   set_case_analysis 1 [get_ports scan_en]
 } else {
+  # Hold scan_en low, because functional paths alone are timed here.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -54,7 +56,11 @@ set clock_ports [get_ports {core_clk cfg_clk}]
 set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports {core_clk cfg_clk}]]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports
-set_load 3 [get_ports s_axis_tone_tready]
+if {$mode eq "shift"} {
+  set_load 5 [get_ports s_axis_tone_tready]
+} else {
+  set_load 3 [get_ports s_axis_tone_tready]
+}
 set_load 10 [get_ports m_axis_detection_*]
 set_load 5 [get_ports {cfg_ack cfg_rdata* cfg_err cfg_irq scan_out*}]
 

@@ -110,3 +110,85 @@ runs named in the README.
      - Medium
      - Only control, valid, counter and pointer flops take the reset.
      - Gate simulation from random starts; lost-reset mutants.
+   * - R2-1
+     - Ncs = 13: a preamble with zero delay peaks at bin 47.6 and makes
+       bin 47 the largest of the window before, which then fails the
+       two-bin test, and a preamble 6 dB weaker at bin 40 is lost.
+     - High
+     - The two-bin test runs on every bin first, and each window takes its
+       largest surviving local maximum.
+     - Search unit test (strong peak at a window start with a weaker one
+       next to it); bench run ``windows``.
+   * - R2-2
+     - The sampled sidelobes of zero padding do not fall steadily: bin 92
+       of a preamble at bin 95.2 is a local maximum ten times the mean.
+     - High
+     - A local maximum is rejected when a bin within eight bins holds more
+       than 32 times its power (sidelobes lie about 17 dB or more down).
+     - Search unit test (sidelobes of one strong peak); bench run
+       ``windows``.
+   * - R2-3
+     - After an early tlast on antenna 2, the next carrier's tones are
+       correlated with the previous carrier's roots, and the slip repeats
+       on every later occasion.
+     - High
+     - A packet error clears START and the loaded flags of slots not in use
+       and raises the PACKET_ERROR interrupt.
+     - Registers unit test; bench run ``errors``.
+   * - R2-4
+     - A complete occasion waiting for START is overwritten by the next
+       occasion's first antennas.
+     - High
+     - tready stays low from the fourth packet's last beat until the
+       occasion's last residual read.
+     - Ingest unit test; bench run ``start_wait``.
+   * - R2-5
+     - Two equal small-cell preambles 16 bins apart in one Ncs = 119 window:
+       only one is listed, and the other is never cancelled.
+     - High
+     - A neighbor root ranks its strongest qualifying peaks over the whole
+       profile, several from one window if need be.
+     - Search unit test (two equal peaks in one wide window); bench run
+       ``windows``.
+   * - R2-6
+     - A reset of one clock domain alone leaves the bridge's toggles unequal,
+       so the last access is repeated or falsely acknowledged.
+     - High
+     - Either reset, synchronized into each domain, resets both halves of
+       the bridge; requests are taken only after both are released, and a
+       request cut off by a core reset ends with cfg_err.
+     - Bridge unit test; bench runs ``core_reset`` and ``cfg_reset``.
+
+Changes after the review
+------------------------
+
+The changes below were made while the units were written. Each was worked
+through against the requirements in the same way, and none eases a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Change
+     - Reason
+     - Test or run
+   * - The search runs one bin a cycle instead of four lanes.
+     - The two-bin and sidelobe tests across quarter edges are simple in one
+       lane. A search takes at most 1,063 cycles, and the workload occasion
+       still fits 70,000 cycles.
+     - Search unit test; ``FIGURE occasion_cycles`` of the workload run.
+   * - Own-root windows follow the cyclic shift of the preamble definition.
+     - Shift v with delay d peaks at sample (d - v Ncs) mod 839, which DR-4's
+       case (window 1 at bin 1008.13) also assumes.
+     - Search unit test; bench run ``windows``.
+   * - The mirror root's windows start one sample earlier.
+     - The mirror's profile is the root's profile advanced by one sample
+       (reference note on Zadoff-Chu root-pair allocation, equation 10).
+     - Search unit test; bench run ``workload``.
+   * - The canceller writes a word back three cycles after reading it.
+     - The read data and the write data each pass through a register, so
+       no path runs from one macro through the subtraction into another.
+     - Canceller unit test and its RTL assertions.
+   * - Each cosine and sine table bit has its own copy of the index.
+     - One index register drove up to 239 gates of the table decode.
+     - Register fanout script after placement.
