@@ -1,0 +1,268 @@
+Verification
+============
+
+The top-level testbench drives ``guava_prach`` through its ports alone, as
+the baseband SoC would: a tone-stream source, a detection sink with
+backpressure, a firmware host on the register port and the two reset
+inputs. It is written from the specification and the interface
+specification, and it checks the block against the reference model in
+``model/``. Each run loads its case files from ``tests/cases/``, plays one
+to six occasions, and ends with ``BENCH PASS`` when every check held.
+
+Running the testbench
+---------------------
+
+You regenerate the case files with ``make cases`` whenever the model
+changes, and commit them with the model. The make targets below run the
+testbench in the four-state simulator from the project root and keep each
+log under ``build/tb/``.
+
+======================  =========================================================
+Target                  Action
+======================  =========================================================
+``make bench``          Every run in turn
+``make bench-RUN``      One run, for example ``make bench-workload``
+``make xcheck``         The four-state check of the control outputs after reset
+======================  =========================================================
+
+Sign-off builds the same testbench in Verilator and runs each entry of the
+``bench`` list in ``design.json``. A run is chosen and set up by plusargs.
+
+=======================  ===============  ==================================================
+Plusarg                  Default          Meaning
+=======================  ===============  ==================================================
+``+test=RUN``            ``workload``     The run, from the table of runs below
+``+period_ns=P``         0.941            Period of ``core_clk``, in ns
+``+cfg_period_ns=P``     4.0              Period of ``cfg_clk``, in ns
+``+seed=N``              1                Seed of the tone gaps and the ready pattern
+``+cases=DIR``           ``tests/cases``  Folder of the case files
+=======================  ===============  ==================================================
+
+How the testbench works
+-----------------------
+
+=====================  ==================================================================================
+Part                   Function
+=====================  ==================================================================================
+Tone driver            Sends the beats of ``tones.hex`` on ``s_axis_tone``, with random gaps on request.
+                       It holds a beat until it is taken, and keeps offering across a core reset.
+Detection monitor      Drives ``m_axis_detection_tready`` always high, randomly, in long low stretches
+                       or held low. It checks that a waiting record holds its data and ``tlast``.
+Scoreboard             Compares every record taken, all 64 bits and ``tlast``, in order, with
+                       ``records.hex``. A record with nothing expected fails.
+Register host          Runs the four-phase handshake on the falling edge of ``cfg_clk``. A second
+                       process checks that ``cfg_ack`` rises only on a request and falls only after
+                       ``cfg_req`` has fallen, and that ``cfg_rdata`` and ``cfg_err`` hold from one
+                       acknowledge to the next.
+Firmware steps         Writes the settings, loads the root slots through the staging registers
+                       (each slot once its loaded and in-use flags are clear), sets START, waits for
+                       ``cfg_irq`` and clears IRQ_STATUS, and reads back ``reads.hex``.
+Reset drivers          Assert either reset asynchronously for a set time. While a reset is held,
+                       ``s_axis_tone_tready``, ``m_axis_detection_tvalid``, ``cfg_ack`` and ``cfg_irq``
+                       must be low.
+Watchdog               Fails a run that passes its cycle budget, or that goes 150,000 core cycles
+                       without a tone, a record or an acknowledge.
+=====================  ==================================================================================
+
+Every run also reads the ID and every register with a reset value after
+power-up, and checks that ``s_axis_tone_tready`` is low in the cycle after a
+beat with ``tlast``, that ``cfg_irq`` rises only after the occasion's last
+record has been taken, and that clearing IRQ_STATUS lowers ``cfg_irq``.
+Every comparison prints both values, and a mismatch is an ``$error`` that
+names the case, the occasion and the field.
+
+Received tones
+--------------
+
+``model/scenario.py`` builds the tones of each antenna. Root u has the
+stored angles θ(n) = round_half_up(−4096·u·n(n+1)/(2·839)) mod 4096, and its
+mirror 839−u has exactly −θ(n), because the fraction never falls on a half.
+A preamble at profile sample s, which may be fractional, has the tones
+A·exp(jθ(n))·exp(−j2πns/839) with its own amplitude and phase on each
+antenna. The sum of the preambles and seeded Gaussian noise is rounded half
+up and saturated to 16-bit I and Q. Note that with these tones a mirror
+preamble peaks at s itself, while the search places the mirror's windows one
+sample early, so a mirror record reports a delay one sample later than a
+root record at the same s.
+
+The cases use these levels unless the table of runs says otherwise.
+
+===========================  ===================================================
+Item                         Value
+===========================  ===================================================
+Neighbor preamble            2,000 LSB per tone, times 0.85 to 1.27 per antenna
+Own preamble                 22 dB below a neighbor preamble (159 LSB)
+Noise                        400 LSB rms on each of I and Q
+Roots                        129 and 387 (neighbor slots), 25 (own slot)
+Roots of the next carrier    61 and 500 (neighbor slots), 211 (own slot)
+CARRIER, NCS                 3, 13
+THRESHOLD_OWN, _NEIGHBOR     0x0600 (6.0), 0x1400 (20.0)
+PASS_LIMIT                   1
+IFFT_SHIFT, POWER_SHIFT      0x157 (six stage shifts), 16
+REBUILD_GAIN                 2,500, the value of the model for six stage shifts
+===========================  ===================================================
+
+Runs
+----
+
+==================  ========================================================================  ================================
+Run                 Content                                                                   Shows
+==================  ========================================================================  ================================
+``workload``        One full occasion: both neighbor slots, two preambles on each of the      Occasion schedule, the limit of
+                    four neighbor roots, two own preambles on the root and two on the         70,000 cycles; DR-1 (fractional
+                    mirror. Roots are loaded before the tones, so the count covers the        delays)
+                    engine alone. It reads back 16 tones of each antenna's residual, eight
+                    profile bins, NOISE_MEAN, ABOVE_COUNT and CANCEL_CYCLES (851), and
+                    prints ``FIGURE occasion_cycles``.
+``passes``          Three, then five, strong preambles on neighbor root 129 with PASS_LIMIT   DR-2
+                    2, then 3. The second occasion has one more capture and cancel pass,
+                    and the run prints how many cycles it added. A third occasion has six
+                    preambles of 4 LSB in noise of 1.5 LSB rms, with IFFT_SHIFT 0x3FF and
+                    POWER_SHIFT 0, so that the offset estimate divides powers of a few
+                    hundred and its last bit decides the offset.
+``windows``         Own peaks half a bin either side of a window edge, at the quarter edges   DR-4; second review's window
+                    (bins 256 and 512), a mirror peak at the wrap from 1023 to 0, a strong    cases
+                    peak at a window start with a weaker one three bins below it, and one
+                    1.5 bins below (which the ±2-bin rule removes). A second occasion has
+                    one own preamble 21.6 dB stronger, between bins, whose zero-padding
+                    sidelobes lie above the threshold. A third has two neighbor preambles
+                    4.3 bins apart, one at the quarter edge 767.5 and one on the mirror at
+                    the wrap, with residual read-back. A fourth, at Ncs = 119, has two own
+                    preambles in one wide window and one between the windows. The
+                    detection ``tready`` is high in a random 40% of cycles.
+``reload``          The next carrier's three slots are loaded while the first occasion        DR-5
+                    runs, each as soon as the sequencer releases it. A commit to a loaded
+                    slot before the occasion and one to the slot in use must return
+                    ``cfg_err``. Both occasions are bit-exact.
+``errors``          A short packet, a long packet, a missing antenna, antennas out of order   DR-6; second review's packet
+                    and another antenna on one beat of a packet, each followed by a check of  cases
+                    PACKET_ERROR, ``cfg_irq``, START and the loaded flags. The first error
+                    is masked in IRQ_ENABLE and must hold ``cfg_irq`` low, and a write of 0
+                    to IRQ_STATUS must clear nothing. Then two packets are cut short by an
+                    antenna-0 packet (also an error), after which the good occasion must
+                    wait for START and run bit-exact.
+``shadows``         Every per-occasion register is rewritten, 3,000 cycles apart, while an    DR-7
+                    occasion runs. That occasion must match its start values, the registers
+                    must read back the new values, and the next occasion must match them.
+``core_reset``      Core reset at beat 400 of antenna 1, with the stream going on; with the   DR-6, DR-9; reset of each domain
+                    detection queue full under backpressure and an access in flight; and      alone
+                    15,000 cycles into an occasion with an access raised during the reset.
+                    An access starts in the first ``cfg_clk`` cycle after the first reset,
+                    and the tone and detection ports are offered a transfer in the first
+                    core cycle. Every register must read its reset value after each reset,
+                    no record may leave after it, and a good occasion follows bit-exact.
+``cfg_reset``       Register port reset during a write of a root staging register while       Second review's bridge case;
+                    tones stream in. The first request after it, raised in the first cycle,   reset of each domain alone
+                    must end with ``cfg_err`` and not be performed. The cut write may land
+                    at most once, no stale or repeated write may appear later, the core
+                    keeps its registers, and the occasion is bit-exact. The staging
+                    registers are used because the occasion does not read them.
+``backpressure``    30% random gaps on the tone stream, and ``tready`` low for 200 to 3,000   Port flow control
+                    cycles at a time, over an occasion with twelve own records.
+``saturation``      Two preambles of 22,400 LSB on neighbor root 129 and two on its mirror,   Saturation at each narrowing
+                    so that 1,756 of the 3,356 tones are clipped and the canceller's
+                    subtraction saturates 285 times. IFFT_SHIFT 0x1FF, POWER_SHIFT 20,
+                    THRESHOLD_NEIGHBOR 8.0 and PASS_LIMIT 2. A second occasion on the same
+                    tones sets REBUILD_GAIN 0xFFFF, POWER_SHIFT 12 and THRESHOLD_OWN 0xFFFF,
+                    which saturates the captured amplitudes, the rebuilt tones and the own
+                    threshold, and sends the empty record.
+``no_neighbors``    The refused accesses of the register map (unlisted address, writes to     Empty record; unused slots are
+                    read-only registers and windows, CARRIER 12, PASS_LIMIT 0 and 5, bad      not waited for; register map
+                    commits, a read of ROOT_COMMIT) and the unused bits of registers. Then
+                    NEIGHBOR_ENABLE 0 with only the own slot loaded, after which the first
+                    and last words of the slot are read back through the ROOTS window. Then
+                    an occasion of noise alone, which must send one all-zero record with
+                    ``tlast``. Window reads during that occasion must return ``cfg_err``.
+``start_wait``      An occasion's packets are in without START. The next occasion's tones     Second review's held-occasion
+                    are offered and none may be taken for 8,000 cycles. START then runs the   case
+                    held occasion bit-exact, and the next one follows.
+==================  ========================================================================  ================================
+
+The counts of saturated tones and clamped subtractions above are printed by
+``make cases`` for the ``saturation`` case. Each run ends with a line that
+counts its protocol checks: the beats with ``tlast``, the stalled detection
+cycles and the reset edges at which the ports were checked.
+
+Four-state check
+----------------
+
+``tests/xcheck/xcheck_tb.sv`` runs the RTL from an unknown state in the
+four-state simulator. It asserts both resets before the first clock edge
+and from then on checks at every edge that ``s_axis_tone_tready``,
+``m_axis_detection_tvalid``, ``m_axis_detection_tlast``, ``cfg_ack``,
+``cfg_err`` and ``cfg_irq`` are known, through the release, four register
+accesses and a reset of each domain alone. It prints ``XCHECK PASS`` when
+none was unknown. With the reset of the bridge's acknowledge register
+removed in a copy of the RTL, it fails with ``cfg_ack`` unknown from the
+first edge after the release.
+
+Limits of the testbench
+-----------------------
+
+The testbench sees only the ports, so some rules are checked indirectly:
+
+* The canceller's write-back distance D is not visible. CANCEL_CYCLES must
+  read 851, and the residual read-back is bit-exact, while the RTL assertion
+  checks D itself.
+* That the detection queue holds eight records is shown only by the
+  search stalling under backpressure and by the records that follow.
+* Which entries the ranked neighbor list held is shown through the
+  residual read-back and the own records, not directly.
+* ``m_axis_detection_tdata`` and ``tlast`` are not checked while
+  ``tvalid`` is low, because the interface does not define them there.
+* The reload of the own slot cannot start before the occasion that uses it
+  has finished, so in the ``reload`` run the next occasion waits for it
+  (about 12,500 cycles at 4 ns per register cycle).
+
+Mutation check
+--------------
+
+The mutation check of sign-off was run on a copy of this revision with the
+``bench`` list of ``design.json``. It caught 27 of the 30 mutants drawn over
+all modules (the bar is 85%) and 17 of the 20 drawn in control logic (the
+bar is 70%). A first run, before the third occasion of ``passes`` existed,
+caught 25 of 30. Its survivors in the offset estimator's divisor and in the
+ranked list's insert test are caught by that occasion, and a survivor in the
+packet check is caught since the ``errors`` case changes the antenna on a
+single beat. The six survivors left are a valid flag and two clock-gate
+enable terms in the IFFT, the rotator's busy flag, the capture unit's
+clock-gate enable and the power unit's read-capture enable. By reading the
+RTL they seem to change only when registers are clocked, not what the ports
+show, but no proof was run.
+
+Results
+-------
+
+The table gives the last run of every case against the RTL of this
+revision, in the Verilator build that sign-off uses. Cycles are core cycles
+of the whole run, and the time is the run's wall-clock time on one thread.
+
+==================  ======  ===========  ========
+Run                 Result  Cycles       Seconds
+==================  ======  ===========  ========
+``workload``        pass    106,823      0.9
+``passes``          pass    183,882      1.4
+``windows``         pass    143,286      1.0
+``reload``          pass    181,964      2.4
+``errors``          pass    63,457       0.7
+``shadows``         pass    169,017      1.3
+``core_reset``      pass    130,645      1.0
+``cfg_reset``       pass    63,184       0.6
+``backpressure``    pass    48,200       0.3
+``saturation``      pass    112,472      1.4
+``no_neighbors``    pass    57,369       0.7
+``start_wait``      pass    84,149       0.9
+==================  ======  ===========  ========
+
+The ``workload`` run measured 65,620 cycles from the first tone taken to the
+last record taken, against the limit of 70,000. In the ``passes`` run the
+extra capture and cancel pass added 6,202 cycles. In the ``reload`` run the
+second occasion took 76,125 cycles, of which about 12,500 were spent
+waiting for the own slot. The twelve runs took 12.8 s together. The same
+runs also pass in the four-state simulator (``make bench``), and the
+four-state check passes (``make xcheck``).
+
+A wrong expected value is caught: with one bit of the third expected record
+of ``workload`` inverted in a copy of the case files, the run stops with
+``occasion 0 record 2: got 81d0a404000900eb ... expected 81d0a404000900ea``
+and does not print ``BENCH PASS``.
