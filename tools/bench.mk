@@ -1,8 +1,8 @@
 # Top-level testbench and four-state runs in the simulator
 
 BENCH_RUNS = workload passes windows reload errors shadows core_reset cfg_reset backpressure saturation no_neighbors start_wait
-BENCH_DESIGN = rtl/guava_pkg.sv $(filter-out rtl/guava_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.v) tests/models/ICGx2_ASAP7_75t_L.v
-BENCH_FILES = tb/guava_prach_tb.sv
+BENCH_DESIGN = $(shell $(PYTHON) scripts/filelist.py files) $(wildcard rtl/models/*.v) tests/models/ICGx2_ASAP7_75t_L.v
+BENCH_FILES = $(shell $(PYTHON) scripts/filelist.py bench)
 BENCH_THREADS = 2
 
 .PHONY: bench xcheck bench-%
@@ -13,7 +13,7 @@ bench: $(addprefix bench-,$(BENCH_RUNS))
 bench-%:
 	@mkdir -p $(BUILD)/tb/$*
 	@echo "bench $*: simulating, log in $(BUILD)/tb/$*/run.log"
-	@$(SIMULATOR) $(SIMULATOR_FLAGS) --threads $(BENCH_THREADS) $(BENCH_DESIGN) $(BENCH_FILES) --top guava_prach_tb +test=$* --seed 1 > $(BUILD)/tb/$*/run.log 2>&1; \
+	@$(SIMULATOR) $(SIMULATOR_FLAGS) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $(BENCH_DESIGN) $(BENCH_FILES) --top guava_prach_tb +test=$* --seed 1 > $(BUILD)/tb/$*/run.log 2>&1; \
 	status=$$?; \
 	grep -E "^(FIGURE|run |occasion [0-9]+: [0-9]+ records)" $(BUILD)/tb/$*/run.log; \
 	tail -n 1 $(BUILD)/tb/$*/run.log; \
@@ -26,7 +26,7 @@ bench-%:
 xcheck:
 	@mkdir -p $(BUILD)/tb/xcheck
 	@echo "xcheck: simulating in four states, log in $(BUILD)/tb/xcheck/run.log"
-	@$(SIMULATOR) $(SIMULATOR_FLAGS) --threads $(BENCH_THREADS) $(BENCH_DESIGN) tests/xcheck/xcheck_tb.sv --top xcheck_tb --seed 1 > $(BUILD)/tb/xcheck/run.log 2>&1; \
+	@$(SIMULATOR) $(SIMULATOR_FLAGS) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $(BENCH_DESIGN) tests/xcheck/xcheck_tb.sv --top xcheck_tb --seed 1 > $(BUILD)/tb/xcheck/run.log 2>&1; \
 	status=$$?; \
 	tail -n 3 $(BUILD)/tb/xcheck/run.log; \
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/tb/xcheck/run.log)" != "XCHECK PASS" ]; then \
