@@ -10,11 +10,14 @@ module ICGx2_ASAP7_75t_L (
   reg enable_latched;
 
   // latch the enable while the clock is low
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
       enable_latched = ENA | SE;
     end
   end
+
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latched;
 
