@@ -1,0 +1,336 @@
+Guava-PRACH floorplan
+=====================
+
+``guava_prach`` is one flat ASAP7 block. Its ten memories stand in one row
+along the north edge, in the order in which data passes through them, and
+the logic fills the band below them. Tones enter on the west edge,
+detections leave on the east edge, and the register port, clocks, resets and
+scan use the south edge. The supply comes in on an M8 and M9 mesh and
+reaches the cells through via stacks down to the M1 and M2 rails.
+
+The figures in this document come from the trial placement of the RTL of
+21 December 2026 (``make place``, then ``make flow-checks``), with all
+twelve units written. The outline follows the synthesized area until the RTL
+is frozen, so the sizes below move with the RTL until then.
+
+Outline
+-------
+
+The core is sized so that cells and macros fill 56% of it, at an aspect
+ratio of 1.6 to 1. The cell area is taken from the synthesized netlist with
+every flop counted at the size of its scan twin, because every flop but the
+reset synchronizers becomes a scan flop right after the floorplan. The
+macro area is taken from the macros' LEF.
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.56},
+   \qquad H = \sqrt{A_\mathrm{core} / 1.6},
+   \qquad W = A_\mathrm{core} / H
+
+The height is rounded to an even number of 0.27 µm rows, so that the rails
+at the top and bottom of the core belong to the same nets, and the width to
+whole 0.054 µm sites. The die adds a margin of 2.16 µm (8 rows, 40 sites) on
+every side for the pins.
+
+==========================  ====================  =======================
+Figure                      Plan                  Trial placement
+==========================  ====================  =======================
+Cells, scan flops included  7,732 µm²             13,213.9 µm²
+Macros                      9,222.8 µm²           9,222.8 µm²
+Core                        221 × 137 µm          253.206 × 158.220 µm
+Rows                                              586 of 4,689 sites
+Die                         225 × 141 µm          257.526 × 162.540 µm
+==========================  ====================  =======================
+
+The planned outline rested on about 50,000 placed cells. The first full
+synthesis gave 81,372 cells (see `Synthesis by unit`_), so the die grew by
+the same rule. The outline is fixed when the RTL is frozen, by setting
+``core_rows_sites`` in ``flow/settings.tcl`` to the rows and sites of that
+floorplan. From then on the utilization check below holds the netlist to the
+outline.
+
+Macro row
+---------
+
+Every macro stands flush with the north edge of the core, so that no thin
+strip of rows is left above it. Rows shorter than 14 µm beside a macro would
+get no tap. The fakeram and fakeregfile pins are all on one side, on M4. In
+R0 they face west and in MY they face east, so each pair of macros faces one
+10 µm pin channel and the backs of neighbouring pairs abut.
+
+=========================  ==================  ===============  ======  ===========================
+Instance                   Macro               Size (µm)        Orient  West of it
+=========================  ==================  ===============  ======  ===========================
+``u_residual0``            fakeram_256x128     16.72 × 84.0     MY      core edge
+``u_residual1``            fakeram_256x128     16.72 × 84.0     R0      10 µm pin channel
+``u_residual2``            fakeram_256x128     16.72 × 84.0     MY      abuts ``u_residual1``
+``u_residual3``            fakeram_256x128     16.72 × 84.0     R0      10 µm pin channel
+``u_roots``                fakeram_256x128     16.72 × 84.0     MY      bay
+``u_ifft.u_delay512``      fakeram_256x64      16.72 × 42.0     R0      10 µm pin channel
+``u_ifft.u_delay256``      fakeregfile_128x64  8.36 × 33.6      MY      abuts ``u_delay512``
+``u_ifft.u_delay128``      fakeregfile_128x64  8.36 × 33.6      R0      10 µm pin channel
+``u_ifft.u_delay64``       fakeregfile_64x64   8.36 × 28.0      MY      abuts ``u_delay128``
+``u_profile``              fakeram_256x64      16.72 × 42.0     R0      10 µm pin channel
+=========================  ==================  ===============  ======  ===========================
+
+The row takes 142.12 µm of macros and 50 µm of channels, 192.12 µm in all.
+The rest of the core width is the bay between ``u_residual3`` and
+``u_roots`` (61.07 µm in the trial). The bay lets the canceller spread north
+beside its banks and keeps ``u_profile`` at the east edge. The floorplan
+stops if the bay is narrower than 14 µm, since its rows would then get no
+taps.
+
+Each macro's lower edge is put on a multiple of 0.048 µm, which puts its M4
+pins on the M4 tracks. A halo of 1 µm on every side of a macro is kept free
+of rows, so that the router can reach every pin.
+
+Pin channels
+------------
+
+The fakeram inputs need about 50 ps of hold at every corner, which takes
+about five hold buffers an input. These buffers must sit beside the pins, so
+each pin channel is reserved for them: the placer may fill a channel to half
+of its row area at most. The table counts the data inputs of both macros of
+each channel (the two-port masks are tied and need no buffer) and the area
+of five BUFx2 cells (0.0729 µm² each) for every input.
+
+================================  ======  =======  ========  =========  ========  ============
+Channel                           Inputs  Buffers  Area µm²  Height µm  Rows µm²  Reserve used
+================================  ======  =======  ========  =========  ========  ============
+``u_residual0``, ``u_residual1``  276     1,380    100.6     84.0       672       30%
+``u_residual2``, ``u_residual3``  276     1,380    100.6     84.0       672       30%
+``u_roots``, ``u_delay512``       212     1,060    77.3      42.0       336       46%
+``u_delay256``, ``u_delay128``    160     800      58.3      33.6       268.8     43%
+``u_delay64``, ``u_profile``      152     760      55.4      28.0       224       49%
+================================  ======  =======  ========  =========  ========  ============
+
+A channel is 8 µm of rows wide once the halos are taken off, and reaches
+down to the lower edge of the shorter of its two macros. The reserve is half
+the rows, so the worst channel needs half its reserve. Buffers that do not
+fit there go to the band below, where the channel opens out. In the trial
+placement the placer left every channel empty.
+
+Band under the macros
+---------------------
+
+The residual banks leave a band 73.2 µm deep below them (158.22 µm of core,
+less 84 µm of macro and the 1 µm halo). The canceller's four lanes belong
+there, next to their banks. The design review found this band 78% full at
+the planned size, with the rotator under the banks too, so the rotator was
+moved east and no region may be planned above 60% cell density.
+
+``scripts/region_density.tcl`` cuts the core into columns under each macro
+group and measures the cell area over the row area of each. The trial
+placement gave these densities.
+
+=============================  ===============  =======  ==========================================
+Region                         x (µm)           Density  Largest units
+=============================  ===============  =======  ==========================================
+Under the residual banks       2.2 to 90.0      41.1%    u_canceller 87%, u_bank_select 4%
+Bay                            90.0 to 149.1    49.1%    u_canceller 50%, u_rotator 19%, u_capture 15%
+Under ``u_roots``              149.1 to 167.8   49.8%    u_ifft 44%, u_power 23%, u_search 21%
+Under the IFFT macros          167.8 to 229.6   46.3%    u_ifft 74%, u_search 11%, u_detect 6%
+Under ``u_profile``            229.6 to 255.4   44.0%    u_ifft 88%, u_detect 5%, u_power 3%
+=============================  ===============  =======  ==========================================
+
+Note that the placer put the rotator in the bay, and that ``u_power`` and
+``u_search`` share the region under ``u_roots`` with the IFFT, where the plan
+had them under ``u_profile``. The worst paths of the trial stay inside their
+units (see `Timing at placement`_), so no region constraint has been added
+for this.
+
+Pins
+----
+
+The pins are placed by edge and then ordered by the placer for short wires.
+The west and east pins stay below the macros, and 4.16 µm at each corner of
+the die stays free of pins.
+
+=====  ==========================================================  =====  =====  ====================
+Edge   Ports                                                       Pins   Layer  Span (µm, trial)
+=====  ==========================================================  =====  =====  ====================
+West   ``s_axis_tone_*``                                           37     M4     4.16 to 74.37
+East   ``m_axis_detection_*``                                      67     M4     4.16 to 116.37
+South  ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``    4      M5     centre ± 6
+South  ``cfg_*``, ``scan_en``, ``scan_in``, ``scan_out``           102    M5     4.16 to 253.37
+=====  ==========================================================  =====  =====  ====================
+
+The clocks and resets sit at the south centre, so that the bridge and the
+reset synchronizers can be placed near them.
+
+Supply
+------
+
+Signals use M1 to M7, and the supply uses M1, M2, M8 and M9 with via stacks
+between them. The grid has these parts.
+
+================  =====  =========  ===============================  ======================================
+Part              Layer  Width µm   Pitch                            Joined to
+================  =====  =========  ===============================  ======================================
+Rails             M1     0.018      every row edge                   M2 rails
+Rails             M2     0.018      every row edge                   M9 straps, by stacks through M3 to M8
+Vertical straps   M9     1.6        10 µm, VSS at 4.66, VDD at 9.66  M8 straps
+Horizontal        M8     1.6        10 µm, VSS at 4.66, VDD at 9.66  M9 straps
+Macro pins        M4                macro's own                      M9 straps above, by stacks
+================  =====  =========  ===============================  ======================================
+
+The M9 straps run over the macros and join their M4 supply pins. The M8
+straps stop at the macros. The stacks into the rails and the macros use a
+cut pitch of 0.078 µm, so that the V6 cuts keep their spacing, and the
+M8-to-M9 vias use 0.114 µm. The floorplan stops unless every shape of VDD
+and VSS, rails, straps and macro pins, is joined to the rest of its net.
+
+Feed points for static IR drop
+------------------------------
+
+Static IR drop is judged with feed points at a bump pitch, not over every
+strap. The pitch follows from the block's power density.
+
+* Power: the trial placement gave 74 mW of cells at TT with every input
+  toggling at 0.1 of the clock and no clock tree yet, and the specification
+  assumes 3 mW for each of the seven single-port macros and 2 mW for each of
+  the three two-port macros, 27 mW. About 101 mW over 0.0419 mm² of die is
+  2.4 W/mm², or 144 mA on each rail at 0.7 V. This is an estimate from a
+  vectorless run on estimated wires.
+* Drop: on this kit's M8 and M9 mesh, fed at one point a bump at a 50 µm
+  pitch, 1.6 W/mm² has been seen to drop 2.7%. Taking the drop as
+  proportional to power density and to the square of the pitch, a 30 µm
+  pitch gives 2.7% × (2.4 / 1.6) × (30 / 50)² = 1.5%, half of the
+  specification's 3% for each rail. The other half is left for the grid
+  above the block.
+
+You feed each rail at the crossings of its own M9 and M8 straps, on a 30 µm
+grid, with the two rails offset by 15 µm in both directions.
+
+=====  ======================  ======================  ======  =============
+Rail   x (µm)                  y (µm)                  Layer   Points, trial
+=====  ======================  ======================  ======  =============
+VDD    9.66 + 30i              9.66 + 30j              M9      9 × 6 = 54
+VSS    24.66 + 30i             24.66 + 30j             M9      8 × 5 = 40
+=====  ======================  ======================  ======  =============
+
+The drop itself has not been computed yet: sign-off's drop check needs the
+routed design and the workload's activity.
+
+Scan chains
+-----------
+
+Every flop but the reset synchronizers becomes an SDFH scan flop after the
+floorplan. After global placement the flops are cut into eight strips by x,
+each of one chain, and each chain runs up the west half of its strip and
+down the east half, from ``scan_in[n]`` to ``scan_out[n]`` on the south
+edge. A chain that holds flops of both clocks has the ``core_clk`` flops
+first, then a DLLx1 lockup latch on ``core_clk``, then the ``cfg_clk``
+flops. No chain ends on the first stage of a synchronizer. The scan flop has
+only an inverted output, so every chain inverts.
+
+In the trial, 17,244 scan flops formed seven chains of 2,156 and one of
+2,152, with three lockup latches. ``scan_en`` reaches all 17,382 scan
+enables, clock gates included, through a buffer tree of at most 65 loads a
+net. The check allows 128 loads a net.
+
+Building and checking
+---------------------
+
+You build the floorplan and the placement with make, from the repository's
+root. Each stage keeps a database in ``build/flow`` and is redone only when
+the content of its inputs changes.
+
+====================  =================================================================
+Target                Result
+====================  =================================================================
+``synth``             Netlist and reports in ``build/flow/synth``
+``floorplan``         Die, macros, pins, taps and grid
+``scan``              Scan flop swap
+``global_place``      Global placement
+``stitch``            Eight scan chains
+``repair``            Buffers, sizes and logic repaired for setup
+``place``             Legal placement, its DEF and ``placement.png``
+``flow-gates``        Constraints, macros, supplies, floorplan and scan targets
+``flow-checks``       Utilization, densities, SLVT share, fanout and slack
+``flow-early``        Sign-off's early run on the placed DEF
+``flow-ci``           ``place``, ``flow-gates`` and ``flow-early``
+====================  =================================================================
+
+Until every unit has its RTL, you can give ``FLOW_STUBS`` a folder of
+stand-in modules for the missing ones. The synthesis reports list the
+stand-ins in ``stand_ins.txt``.
+
+The checks hold the placed design to these rules. Each was seen to fail,
+either on the trial itself or on a copy of its layout or constraints spoiled
+for the purpose.
+
+=============================  ===========================================================  ============
+Script                         Rule                                                         Trial
+=============================  ===========================================================  ============
+``check_design.tcl``           No constraint matches nothing, no endpoint is                pass
+                               unconstrained, every macro is fixed in the core on the
+                               grid without overlap, and every supply pin is connected
+``check_floorplan.tcl``        Aspect 1.6, 56% at the floorplan, macro order and            pass
+                               orientation, channels, halos, pin edges, layers, eight
+                               chains, ``scan_en`` tree
+``utilization.tcl``            Cells and macros fill 56% to 60% of the core                 56.68%
+``region_density.tcl``         No region under the macro row above 60%                      49.8% worst
+``slvt_share.tcl``             SLVT at most 25% of cells                                    5.7%
+``register_fanout.tcl``        No register but a reset synchronizer drives more than 24     fail, 175
+                               sinks, counted through buffers and inverters
+``unit_slack.tcl``             Worst setup slack at least −47 ps, with the late paths       25.7 ps
+                               grouped by unit
+``stage_slack.tcl``            Every ``stage<N>_`` stage of ``u_rotator``, ``u_ifft`` and   fail, 28 of
+                               ``u_canceller`` ends with 0 to 250 ps of setup slack         74 stages
+=============================  ===========================================================  ============
+
+The last two rows are the specification's targets after routing. At
+placement they show where the RTL stands. In the trial, 175 registers drive
+up to 54 sinks, most of them the index copies of the cosine and sine tables,
+and all 28 stages outside the window have more than 250 ps to spare, none
+less than zero.
+
+Timing at placement
+-------------------
+
+The target at placement is a worst setup slack of at least −47 ps at SS in
+the functional mode, with scan flops, clock gates, 5% derates, 10% on the
+macros and the clock uncertainty in, on ideal clocks and estimated wires.
+The trial placement gave 25.5 ps in the place-and-route tool's own timing
+and 25.7 ps in ``unit_slack.tcl``, with no failing endpoint. These paths set
+it, one a unit, from ``unit_slack.txt``.
+
+==============  ==================  =========================================================
+Unit            Worst slack (ps)    Worst endpoint
+==============  ==================  =========================================================
+u_canceller     25.7                ``g_peak[0].u_peak.g_antenna[1].u_product.stage5_common_low``
+u_ifft          26.1                ``u_twiddle0.stage3_real_high``
+u_rotator       36.5                ``stage9_imag``
+u_capture       40.2                ``u_multiply.stage4_accumulator``
+u_detect        45.3                ``count``, from ``m_axis_detection_tready``
+==============  ==================  =========================================================
+
+Synthesis by unit
+-----------------
+
+The design review asked for the cells of each unit from the first full
+synthesis, to settle ``NPEAK``. It gave 81,372 cells at ``NPEAK`` = 2,
+including the ten macros, with 17,254 registers. The synthesis writes
+this table to ``build/flow/synth/reports/cells_by_unit.txt``.
+
+=================  ======  ========================================================
+Unit               Cells   Note
+=================  ======  ========================================================
+u_canceller        33,048  two peaks, four lanes
+u_ifft             25,869  four delay macros included
+u_rotator          5,938
+u_capture          4,418
+u_search           3,407
+u_power            2,519
+u_detect           1,728
+u_bank_select      1,635
+u_registers        1,439
+u_ingest           517
+u_sequencer        392
+u_bridge           279
+Other              183     port buffers, reset synchronizers, six macros
+=================  ======  ========================================================
+
+This is 40% over the 58,000 cells that the plan estimated.

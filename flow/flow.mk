@@ -1,0 +1,152 @@
+# Guava-PRACH layout flow
+
+include tools/flow.mk
+
+FLOW_TOP := guava_prach
+FLOW_DIR ?= $(or $(BUILD),build)/flow
+FLOW_SDC ?= constraints/guava_prach.sdc
+FLOW_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_STUBS ?=
+FLOW_CELL_AREA ?=
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+export FLOW_HOME FLOW_CELL_AREA
+
+# Sources: the package first, then every RTL file, and a stand-in for each unit not yet written
+FLOW_UNITS := ingest rotator ifft power search capture canceller sequencer detect registers bridge
+FLOW_RTL := rtl/guava_pkg.sv $(sort $(filter-out rtl/guava_pkg.sv,$(wildcard rtl/guava_*.sv)))
+FLOW_MISSING := $(filter-out $(patsubst rtl/guava_%.sv,%,$(FLOW_RTL)),$(FLOW_UNITS))
+FLOW_SOURCES ?= $(FLOW_RTL) $(foreach unit,$(FLOW_MISSING),$(FLOW_STUBS)/guava_$(unit).sv)
+
+FLOW_SETTINGS := flow/settings.tcl
+FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
+FLOW_STAGE = env FLOW_OUT=$(abspath $(@D)) FLOW_SDC=$(abspath $(FLOW_SDC)) SIGNOFF_MODE=func
+FLOW_OPENROAD = env QT_QPA_PLATFORM=offscreen FLOW_SDC=$(abspath $(FLOW_SDC)) SIGNOFF_MODE=func \
+  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit
+
+# Rewrite a key only when the content of the stage's inputs changes, so that make redoes the
+# stage on new content and never on a new date alone
+define flow_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one stage, keep its log and show its own progress lines
+define flow_run
+	@mkdir -p $(@D)
+	@echo "flow: $(1)"
+	@$(2) > $(@D)/$(1).log 2>&1 || { tail -n 40 $(@D)/$(1).log; echo "flow: $(1) failed, log in $(@D)/$(1).log"; exit 1; }
+	@grep -E "^[a-z][a-z ]*: " $(@D)/$(1).log || true
+endef
+
+# Synthesis
+$(FLOW_DIR)/synth.key: FORCE
+	@if [ -n "$(FLOW_MISSING)" ] && [ -z "$(FLOW_STUBS)" ]; then \
+	  echo "flow: no RTL for $(FLOW_MISSING); give FLOW_STUBS a folder of stand-ins"; exit 1; fi
+	$(call flow_key,$(FLOW_SOURCES) tools/synth.tcl tools/flow.mk $(FLOW_SDC),threads=$(FLOW_THREADS) effort=$(SYNTH_EFFORT) leak=$(SYNTH_LEAK_PRICE) copies=$(SYNTH_COPY_FANOUT))
+
+$(FLOW_NETLIST): $(FLOW_DIR)/synth.key
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(FLOW_SOURCES)) > $(@D)/sources.txt
+	$(call flow_run,synthesis,$(FLOW_SYNTHESIZE))
+	@if [ -n "$(FLOW_MISSING)" ]; then echo "flow: stand-ins used for $(FLOW_MISSING)" | tee $(@D)/stand_ins.txt; \
+	  else rm -f $(@D)/stand_ins.txt; fi
+
+# Floorplan, with macros, pins, taps and the supply grid
+$(FLOW_DIR)/floorplan.key: FORCE | $(FLOW_NETLIST)
+	$(call flow_key,$(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC),cell_area=$(FLOW_CELL_AREA))
+
+$(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan.key
+	$(call flow_run,floorplan,$(FLOW_STAGE) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) $(FLOW_LAYOUT) flow/floorplan.tcl)
+
+# Scan flop swap
+$(FLOW_DIR)/scan.key: $(FLOW_DIR)/floorplan.key FORCE | $(FLOW_DIR)/floorplan/floorplan.odb
+	$(call flow_key,$< flow/scan_swap.tcl $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/scan.key
+	$(call flow_run,scan_swap,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/floorplan/floorplan.odb) $(FLOW_LAYOUT) flow/scan_swap.tcl)
+
+# Global placement
+$(FLOW_DIR)/global.key: $(FLOW_DIR)/scan.key FORCE | $(FLOW_DIR)/scan/scan.odb
+	$(call flow_key,$< flow/global_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/global/global.odb: $(FLOW_DIR)/global.key
+	$(call flow_run,global_placement,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/scan/scan.odb) $(FLOW_LAYOUT) flow/global_place.tcl)
+
+# Scan chain stitch
+$(FLOW_DIR)/stitch.key: $(FLOW_DIR)/global.key FORCE | $(FLOW_DIR)/global/global.odb
+	$(call flow_key,$< flow/scan_stitch.tcl $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/stitch/stitched.odb: $(FLOW_DIR)/stitch.key
+	$(call flow_run,scan_stitch,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/global/global.odb) $(FLOW_LAYOUT) flow/scan_stitch.tcl)
+
+# Timing repair
+$(FLOW_DIR)/repair.key: $(FLOW_DIR)/stitch.key FORCE | $(FLOW_DIR)/stitch/stitched.odb
+	$(call flow_key,$< flow/repair.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/repair/repaired.odb: $(FLOW_DIR)/repair.key
+	$(call flow_run,repair,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/stitch/stitched.odb) $(FLOW_LAYOUT) flow/repair.tcl)
+
+# Detailed placement
+$(FLOW_DIR)/place.key: $(FLOW_DIR)/repair.key FORCE | $(FLOW_DIR)/repair/repaired.odb
+	$(call flow_key,$< flow/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/place/placed.odb: $(FLOW_DIR)/place.key
+	$(call flow_run,detailed_placement,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/repair/repaired.odb) $(FLOW_LAYOUT) flow/detail_place.tcl)
+
+$(FLOW_DIR)/place/placement.png: $(FLOW_DIR)/place/placed.odb
+	$(call flow_run,picture,env FLOW_DEF=$(abspath $(FLOW_DIR)/place/placed.def) FLOW_PICTURE=$(abspath $@) $(FLOW_OPENROAD) flow/picture.tcl)
+
+# Run one check script on a layout, and carry on to the next check after a failure
+define flow_check
+	@echo "flow: check $(1)"
+	@FLOW_DEF=$(abspath $(2)) $(3) $(FLOW_OPENROAD) scripts/$(1).tcl > $(dir $(2))$(1).log 2>&1 \
+	  || echo $(1) >> $(dir $(2))failed_checks.txt
+	@grep -E "^ +FAIL|^[a-z][a-z ]*: " $(dir $(2))$(1).log || tail -n 5 $(dir $(2))$(1).log
+endef
+
+FLOW_FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/floorplan.def
+FLOW_PLACED_DEF := $(FLOW_DIR)/place/placed.def
+
+# Gates of every landing: constraints, macros, supplies, floorplan and scan targets
+flow-gates: $(FLOW_DIR)/place/placed.odb
+	@rm -f $(FLOW_DIR)/place/failed_checks.txt
+	$(call flow_check,check_design,$(FLOW_PLACED_DEF))
+	$(call flow_check,check_floorplan,$(FLOW_PLACED_DEF),FLOW_START_DEF=$(abspath $(FLOW_FLOORPLAN_DEF)))
+	@if [ -s $(FLOW_DIR)/place/failed_checks.txt ]; then \
+	  echo "flow: failed $$(tr '\n' ' ' < $(FLOW_DIR)/place/failed_checks.txt)"; exit 1; fi
+
+# Sign-off's early checks of the constraints and taps
+flow-early: $(FLOW_DIR)/place/placed.odb
+	$(SIGNOFF) run signoff/$(FLOW_TOP).toml --early $(FLOW_PLACED_DEF)
+
+# The specification's targets on the trial placement
+# Cells and macros may fill 56% to 60% of the core here, to leave room for the clock tree and hold buffers.
+FLOW_PLACED_UTILIZATION ?= 0.555 0.60
+
+flow-checks: $(FLOW_DIR)/place/placed.odb
+	@rm -f $(FLOW_DIR)/place/failed_checks.txt
+	$(call flow_check,utilization,$(FLOW_PLACED_DEF),FLOW_UTILIZATION="$(FLOW_PLACED_UTILIZATION)")
+	$(call flow_check,region_density,$(FLOW_PLACED_DEF))
+	$(call flow_check,slvt_share,$(FLOW_PLACED_DEF))
+	$(call flow_check,register_fanout,$(FLOW_PLACED_DEF))
+	$(call flow_check,unit_slack,$(FLOW_PLACED_DEF),FLOW_REPORT=$(abspath $(FLOW_DIR)/place/unit_slack.txt))
+	$(call flow_check,stage_slack,$(FLOW_PLACED_DEF),FLOW_REPORT=$(abspath $(FLOW_DIR)/place/stage_slack.txt))
+	@if [ -s $(FLOW_DIR)/place/failed_checks.txt ]; then \
+	  echo "flow: failed $$(tr '\n' ' ' < $(FLOW_DIR)/place/failed_checks.txt)"; exit 1; fi
+
+# Stage targets
+synth: $(FLOW_NETLIST)
+floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
+scan: $(FLOW_DIR)/scan/scan.odb
+global_place: $(FLOW_DIR)/global/global.odb
+stitch: $(FLOW_DIR)/stitch/stitched.odb
+repair: $(FLOW_DIR)/repair/repaired.odb
+place: $(FLOW_DIR)/place/placement.png
+flow-ci: place flow-gates flow-early
+
+.PHONY: synth floorplan scan global_place stitch repair place flow-gates flow-early flow-checks flow-ci FORCE
+FORCE:

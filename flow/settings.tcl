@@ -1,0 +1,118 @@
+# Guava-PRACH layout settings
+
+set design guava_prach
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 4
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macro_cells {
+  lappend slow_libs $lib_dir/$macro.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
+  DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL}
+
+# Open a stage's checkpoint for timing
+proc open_checkpoint {file} {
+  read_db $file
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  read_sdc $::env(FLOW_SDC)
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_thread_count $::threads
+}
+
+# Floorplan: outline
+# The core is sized from the netlist until the RTL is frozen, then fixed here as rows and sites.
+set core_utilization 0.56
+set core_aspect 1.6
+set core_rows_sites {}
+set core_margin 2.16
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Floorplan: macros along the north edge, west to east
+# Each entry is instance, orientation and the gap in um to its west neighbour.
+# R0 has the pins on the west side and MY on the east side.
+set macro_channel 10.0
+set macro_row {
+  u_residual0.u_ram       MY 0
+  u_residual1.u_ram       R0 channel
+  u_residual2.u_ram       MY 0
+  u_residual3.u_ram       R0 channel
+  u_roots.u_ram           MY bay
+  u_ifft.u_delay512.u_ram R0 channel
+  u_ifft.u_delay256.u_ram MY 0
+  u_ifft.u_delay128.u_ram R0 channel
+  u_ifft.u_delay64.u_ram  MY 0
+  u_profile.u_ram         R0 channel
+}
+set macro_halo 1.0
+set channel_max_density 50
+set bay_min_width 14.0
+
+# Floorplan: pins by edge
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_west {s_axis_tone_*}
+set pins_east {m_axis_detection_*}
+set pins_south {cfg_* core_clk cfg_clk core_rst_n cfg_rst_n scan_en scan_in* scan_out*}
+set pins_south_centre {core_clk cfg_clk core_rst_n cfg_rst_n}
+
+# Floorplan: taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Floorplan: supply mesh on M8 and M9 over M1 and M2 rails
+set rail_width 0.018
+set mesh_width 1.6
+set mesh_pitch 10.0
+set mesh_offset 2.5
+set mesh_cut_pitch 0.114
+set stack_cut_pitch 0.078
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M1 M2 M8 M9}
+
+# Scan
+set scan_chains 8
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_enable_port scan_en
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_sync_first {\.stage0(\$|$)}
+
+# Placement
+set place_density 0.62
+set place_target_slack -47
+
+# Repair
+set repair_setup_margin 0
+set repair_slew_margin 10
+set repair_cap_margin 10
