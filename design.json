@@ -10,6 +10,7 @@
     "rtl/guava_regfile_128x64.sv",
     "rtl/guava_regfile_64x64.sv",
     "rtl/guava_sincos_table.sv",
+    "rtl/guava_sincos_column.sv",
     "rtl/guava_sincos.sv",
     "rtl/guava_ingest.sv",
     "rtl/guava_rotator.sv",

@@ -15,10 +15,6 @@ module guava_sincos #(
   wire [9:0] remainder = {1'b0, angle[8:0]};
   wire [9:0] folded = octant_odd ? (10'd512 - remainder) : remainder;
 
-  // Callers whose angles are multiples of 2^ZERO_BITS keep only the upper
-  // index bits in the copies below, since synthesis keeps constant registers.
-  localparam integer INDEX_BITS = 10 - ZERO_BITS;
-
   reg [1:0] stage1_quadrant;
   reg       stage1_swap;
 
@@ -27,47 +23,32 @@ module guava_sincos #(
     stage1_swap <= octant_odd;
   end
 
-  // The table decode loads each index bit with a few hundred gates, so every
-  // table bit gets its own copy of the index.
+  // Look up each table bit in a column of its own. Callers whose angles are
+  // multiples of 2^ZERO_BITS keep only the upper index bits, since synthesis
+  // keeps constant registers.
   wire [14:0] stage2_cosine_bits;
   wire [14:0] stage2_sine_bits;
 
   genvar bit_index;
   generate
     for (bit_index = 0; bit_index < 15; bit_index = bit_index + 1) begin : g_slice
-      reg  [INDEX_BITS-1:0] stage1_cosine_index;
-      reg  [INDEX_BITS-1:0] stage1_sine_index;
-      wire        cosine_bit;
-      wire        sine_bit;
-      reg         stage2_cosine;
-      reg         stage2_sine;
-
-      always @(posedge clock) begin
-        stage1_cosine_index <= folded[9:ZERO_BITS];
-        stage1_sine_index <= folded[9:ZERO_BITS];
-      end
-
-      guava_sincos_table #(
-        .COLUMN (bit_index)
-      ) u_cosine_table (
-        .index  ({stage1_cosine_index, {ZERO_BITS{1'b0}}}),
-        .value  (cosine_bit)
+      guava_sincos_column #(
+        .COLUMN    (bit_index),
+        .ZERO_BITS (ZERO_BITS)
+      ) u_cosine (
+        .clock  (clock),
+        .folded (folded),
+        .value  (stage2_cosine_bits[bit_index])
       );
 
-      guava_sincos_table #(
-        .COLUMN (15 + bit_index)
-      ) u_sine_table (
-        .index  ({stage1_sine_index, {ZERO_BITS{1'b0}}}),
-        .value  (sine_bit)
+      guava_sincos_column #(
+        .COLUMN    (15 + bit_index),
+        .ZERO_BITS (ZERO_BITS)
+      ) u_sine (
+        .clock  (clock),
+        .folded (folded),
+        .value  (stage2_sine_bits[bit_index])
       );
-
-      always @(posedge clock) begin
-        stage2_cosine <= cosine_bit;
-        stage2_sine <= sine_bit;
-      end
-
-      assign stage2_cosine_bits[bit_index] = stage2_cosine;
-      assign stage2_sine_bits[bit_index] = stage2_sine;
     end
   endgenerate
 

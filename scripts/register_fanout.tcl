@@ -68,7 +68,9 @@ if {$registers == 0} {
   error "register fanout: no registers found"
 }
 puts "register fanout: $registers registers, the largest drives $worst sinks"
-foreach entry [lrange [lsort -integer -decreasing -index 0 $over] 0 39] {
+# List the 40 worst, or all with FLOW_LIST_ALL set
+set shown [expr {[info exists ::env(FLOW_LIST_ALL)] ? "end" : 39}]
+foreach entry [lrange [lsort -integer -decreasing -index 0 $over] 0 $shown] {
   puts [format "register fanout: %5d  %s" {*}$entry]
 }
 check [expr {[llength $over] == 0}] "[llength $over] registers drive more than $limit sinks"

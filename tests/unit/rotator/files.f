@@ -2,6 +2,7 @@
 ../../models/ICGx2_ASAP7_75t_L.v
 ../../../rtl/guava_clock_gate.sv
 ../../../rtl/guava_sincos_table.sv
+../../../rtl/guava_sincos_column.sv
 ../../../rtl/guava_sincos.sv
 ../../../rtl/guava_rotator.sv
 rotator_tb.sv
