@@ -150,3 +150,9 @@ flow-ci: place flow-gates flow-early
 
 .PHONY: synth floorplan scan global_place stitch repair place flow-gates flow-early flow-checks flow-ci FORCE
 FORCE:
+
+# One of the specification's target checks on the placed design, for the pending list
+flow-check-%: $(FLOW_DIR)/place/placed.odb
+	@echo "flow: check $*"
+	@FLOW_DEF=$(abspath $(FLOW_PLACED_DEF)) FLOW_UTILIZATION="$(FLOW_PLACED_UTILIZATION)" \
+	  FLOW_REPORT=$(abspath $(FLOW_DIR)/place/$*.txt) $(FLOW_OPENROAD) scripts/$*.tcl
