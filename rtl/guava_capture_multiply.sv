@@ -35,17 +35,23 @@ module guava_capture_multiply (
 
   reg               stage1_valid;
   reg        [12:0] stage1_tag;
-  reg        [15:0] stage1_a_low;
-  reg        [15:0] stage1_a_high;
-  reg        [16:0] stage1_b;
+  reg        [15:0] stage1_a_0;
+  reg        [15:0] stage1_a_1;
+  reg        [15:0] stage1_a_2;
+  reg        [15:0] stage1_a_3;
+  reg        [16:0] stage1_b_0;
+  reg        [16:0] stage1_b_1;
+  reg        [16:0] stage1_b_2;
   reg               stage2_valid;
   reg        [12:0] stage2_tag;
   reg signed [24:0] stage2_low;
   reg signed [24:0] stage2_high;
   reg               stage3_valid;
   reg        [12:0] stage3_tag;
-  reg               stage3_first_low;
-  reg               stage3_first_high;
+  reg               stage3_first_0;
+  reg               stage3_first_1;
+  reg               stage3_first_2;
+  reg               stage3_first_3;
   reg               stage3_subtract_low;
   reg               stage3_subtract_high;
   reg signed [32:0] stage3_product;
@@ -79,7 +85,9 @@ module guava_capture_multiply (
 
   assign busy = stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid;
 
-  // operands, one copy for each partial product
+  // Register the operands in copies to bound their fanout. The products are
+  // built from pieces of A and nibbles of B. Copy n of A meets nibble n of B,
+  // and copy m of B meets piece m of A.
   wire stage1_clock;
 
   guava_clock_gate u_stage1_gate (
@@ -91,12 +99,32 @@ module guava_capture_multiply (
 
   always @(posedge stage1_clock) begin
     stage1_tag <= issue_tag;
-    stage1_a_low <= operand_a;
-    stage1_a_high <= operand_a;
-    stage1_b <= operand_b;
+    stage1_a_0 <= operand_a;
+    stage1_a_1 <= operand_a;
+    stage1_a_2 <= operand_a;
+    stage1_a_3 <= operand_a;
+    stage1_b_0 <= operand_b;
+    stage1_b_1 <= operand_b;
+    stage1_b_2 <= operand_b;
   end
 
-  // form the two partial products
+  // form the partial products of the low and high parts of B
+  wire signed [24:0] partial_0_0 = $signed({1'b0, stage1_a_0[5:0]}) * $signed({1'b0, stage1_b_0[3:0]});
+  wire signed [24:0] partial_0_1 = $signed({1'b0, stage1_a_0[11:6]}) * $signed({1'b0, stage1_b_1[3:0]});
+  wire signed [24:0] partial_0_2 = $signed(stage1_a_0[15:12]) * $signed({1'b0, stage1_b_2[3:0]});
+  wire signed [24:0] partial_1_0 = $signed({1'b0, stage1_a_1[5:0]}) * $signed({1'b0, stage1_b_0[7:4]});
+  wire signed [24:0] partial_1_1 = $signed({1'b0, stage1_a_1[11:6]}) * $signed({1'b0, stage1_b_1[7:4]});
+  wire signed [24:0] partial_1_2 = $signed(stage1_a_1[15:12]) * $signed({1'b0, stage1_b_2[7:4]});
+  wire signed [24:0] partial_2_0 = $signed({1'b0, stage1_a_2[5:0]}) * $signed({1'b0, stage1_b_0[11:8]});
+  wire signed [24:0] partial_2_1 = $signed({1'b0, stage1_a_2[11:6]}) * $signed({1'b0, stage1_b_1[11:8]});
+  wire signed [24:0] partial_2_2 = $signed(stage1_a_2[15:12]) * $signed({1'b0, stage1_b_2[11:8]});
+  wire signed [24:0] partial_3_0 = $signed({1'b0, stage1_a_3[5:0]}) * $signed(stage1_b_0[16:12]);
+  wire signed [24:0] partial_3_1 = $signed({1'b0, stage1_a_3[11:6]}) * $signed(stage1_b_1[16:12]);
+  wire signed [24:0] partial_3_2 = $signed(stage1_a_3[15:12]) * $signed(stage1_b_2[16:12]);
+  wire        [24:0] product_low = partial_0_0 + (partial_0_1 <<< 6) + (partial_0_2 <<< 12) + (partial_1_0 <<< 4) + (partial_1_1 <<< 10) + (partial_1_2 <<< 16);
+  wire        [24:0] product_high = partial_2_0 + (partial_2_1 <<< 6) + (partial_2_2 <<< 12) + (partial_3_0 <<< 4) + (partial_3_1 <<< 10) + (partial_3_2 <<< 16);
+
+  // register the two products
   wire stage2_clock;
 
   guava_clock_gate u_stage2_gate (
@@ -108,8 +136,8 @@ module guava_capture_multiply (
 
   always @(posedge stage2_clock) begin
     stage2_tag <= stage1_tag;
-    stage2_low <= $signed(stage1_a_low) * $signed({1'b0, stage1_b[7:0]});
-    stage2_high <= $signed(stage1_a_high) * $signed(stage1_b[16:8]);
+    stage2_low <= product_low;
+    stage2_high <= product_high;
   end
 
   // add the partial products
@@ -124,15 +152,18 @@ module guava_capture_multiply (
 
   always @(posedge stage3_clock) begin
     stage3_tag <= stage2_tag;
-    stage3_first_low <= stage2_tag[TAG_FIRST];
-    stage3_first_high <= stage2_tag[TAG_FIRST];
+    stage3_first_0 <= stage2_tag[TAG_FIRST];
+    stage3_first_1 <= stage2_tag[TAG_FIRST];
+    stage3_first_2 <= stage2_tag[TAG_FIRST];
+    stage3_first_3 <= stage2_tag[TAG_FIRST];
     stage3_subtract_low <= stage2_tag[TAG_SUBTRACT];
     stage3_subtract_high <= stage2_tag[TAG_SUBTRACT];
     stage3_product <= {stage2_high, 8'd0} + {{8{stage2_low[24]}}, stage2_low};
   end
 
-  // accumulate, starting from the rounding half or the numerator; the first
-  // and subtract flags have one copy for each half of the accumulator
+  // Accumulate, starting from the rounding half or the numerator. The first
+  // flag has one copy for each quarter of the accumulator and the subtract
+  // flag one for each half.
   wire stage4_clock;
 
   guava_clock_gate u_stage4_gate (
@@ -153,8 +184,10 @@ module guava_capture_multiply (
     endcase
   end
 
-  wire [35:0] base = {stage3_first_high ? start_value[35:18] : stage4_accumulator[35:18],
-                      stage3_first_low ? start_value[17:0] : stage4_accumulator[17:0]};
+  wire [35:0] base = {stage3_first_3 ? start_value[35:27] : stage4_accumulator[35:27],
+                      stage3_first_2 ? start_value[26:18] : stage4_accumulator[26:18],
+                      stage3_first_1 ? start_value[17:9] : stage4_accumulator[17:9],
+                      stage3_first_0 ? start_value[8:0] : stage4_accumulator[8:0]};
   wire [35:0] addend = {{3{stage3_product[32]}}, stage3_product};
   wire [35:0] addend_signed = addend ^ {{18{stage3_subtract_high}}, {18{stage3_subtract_low}}};
 

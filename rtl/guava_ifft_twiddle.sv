@@ -84,46 +84,70 @@ module guava_ifft_twiddle #(
   wire [16:0] sine_less_cosine = sine_wide - cosine_wide;
   wire [16:0] cosine_plus_sine = cosine_wide + sine_wide;
 
-  // copy each operand once for each partial product or data half
+  // copy the data twice and the twiddle side three times for each partial product
   reg        stage2_valid;
-  reg [16:0] stage2_common_low_data;
-  reg [16:0] stage2_common_high_data;
-  reg [15:0] stage2_real_low_data;
-  reg [15:0] stage2_real_high_data;
-  reg [15:0] stage2_imag_low_data;
-  reg [15:0] stage2_imag_high_data;
-  reg [7:0]  stage2_common_low_upper;
-  reg [7:0]  stage2_common_low_lower;
-  reg [7:0]  stage2_common_high_upper;
-  reg [7:0]  stage2_common_high_lower;
-  reg [7:0]  stage2_real_low_upper;
-  reg [7:0]  stage2_real_low_lower;
-  reg [8:0]  stage2_real_high_upper;
-  reg [8:0]  stage2_real_high_lower;
-  reg [7:0]  stage2_imag_low_upper;
-  reg [7:0]  stage2_imag_low_lower;
-  reg [8:0]  stage2_imag_high_upper;
-  reg [8:0]  stage2_imag_high_lower;
+  reg [16:0] stage2_common_low_data_0;
+  reg [16:0] stage2_common_low_data_1;
+  reg [16:0] stage2_common_high_data_0;
+  reg [16:0] stage2_common_high_data_1;
+  reg [15:0] stage2_real_low_data_0;
+  reg [15:0] stage2_real_low_data_1;
+  reg [15:0] stage2_real_high_data_0;
+  reg [15:0] stage2_real_high_data_1;
+  reg [15:0] stage2_imag_low_data_0;
+  reg [15:0] stage2_imag_low_data_1;
+  reg [15:0] stage2_imag_high_data_0;
+  reg [15:0] stage2_imag_high_data_1;
+  reg [7:0] stage2_common_low_factor_0;
+  reg [7:0] stage2_common_low_factor_1;
+  reg [7:0] stage2_common_low_factor_2;
+  reg [7:0] stage2_common_high_factor_0;
+  reg [7:0] stage2_common_high_factor_1;
+  reg [7:0] stage2_common_high_factor_2;
+  reg [7:0] stage2_real_low_factor_0;
+  reg [7:0] stage2_real_low_factor_1;
+  reg [7:0] stage2_real_low_factor_2;
+  reg [8:0] stage2_real_high_factor_0;
+  reg [8:0] stage2_real_high_factor_1;
+  reg [8:0] stage2_real_high_factor_2;
+  reg [7:0] stage2_imag_low_factor_0;
+  reg [7:0] stage2_imag_low_factor_1;
+  reg [7:0] stage2_imag_low_factor_2;
+  reg [8:0] stage2_imag_high_factor_0;
+  reg [8:0] stage2_imag_high_factor_1;
+  reg [8:0] stage2_imag_high_factor_2;
 
   always @(posedge clock) begin
-    stage2_common_low_data <= data_sum;
-    stage2_common_high_data <= data_sum;
-    stage2_real_low_data <= stage1_data[15:0];
-    stage2_real_high_data <= stage1_data[15:0];
-    stage2_imag_low_data <= stage1_data[31:16];
-    stage2_imag_high_data <= stage1_data[31:16];
-    stage2_common_low_upper <= cosine[7:0];
-    stage2_common_low_lower <= cosine[7:0];
-    stage2_common_high_upper <= cosine[15:8];
-    stage2_common_high_lower <= cosine[15:8];
-    stage2_real_low_upper <= sine_less_cosine[7:0];
-    stage2_real_low_lower <= sine_less_cosine[7:0];
-    stage2_real_high_upper <= sine_less_cosine[16:8];
-    stage2_real_high_lower <= sine_less_cosine[16:8];
-    stage2_imag_low_upper <= cosine_plus_sine[7:0];
-    stage2_imag_low_lower <= cosine_plus_sine[7:0];
-    stage2_imag_high_upper <= cosine_plus_sine[16:8];
-    stage2_imag_high_lower <= cosine_plus_sine[16:8];
+    stage2_common_low_data_0 <= data_sum;
+    stage2_common_low_data_1 <= data_sum;
+    stage2_common_high_data_0 <= data_sum;
+    stage2_common_high_data_1 <= data_sum;
+    stage2_real_low_data_0 <= stage1_data[15:0];
+    stage2_real_low_data_1 <= stage1_data[15:0];
+    stage2_real_high_data_0 <= stage1_data[15:0];
+    stage2_real_high_data_1 <= stage1_data[15:0];
+    stage2_imag_low_data_0 <= stage1_data[31:16];
+    stage2_imag_low_data_1 <= stage1_data[31:16];
+    stage2_imag_high_data_0 <= stage1_data[31:16];
+    stage2_imag_high_data_1 <= stage1_data[31:16];
+    stage2_common_low_factor_0 <= cosine[7:0];
+    stage2_common_low_factor_1 <= cosine[7:0];
+    stage2_common_low_factor_2 <= cosine[7:0];
+    stage2_common_high_factor_0 <= cosine[15:8];
+    stage2_common_high_factor_1 <= cosine[15:8];
+    stage2_common_high_factor_2 <= cosine[15:8];
+    stage2_real_low_factor_0 <= sine_less_cosine[7:0];
+    stage2_real_low_factor_1 <= sine_less_cosine[7:0];
+    stage2_real_low_factor_2 <= sine_less_cosine[7:0];
+    stage2_real_high_factor_0 <= sine_less_cosine[16:8];
+    stage2_real_high_factor_1 <= sine_less_cosine[16:8];
+    stage2_real_high_factor_2 <= sine_less_cosine[16:8];
+    stage2_imag_low_factor_0 <= cosine_plus_sine[7:0];
+    stage2_imag_low_factor_1 <= cosine_plus_sine[7:0];
+    stage2_imag_low_factor_2 <= cosine_plus_sine[7:0];
+    stage2_imag_high_factor_0 <= cosine_plus_sine[16:8];
+    stage2_imag_high_factor_1 <= cosine_plus_sine[16:8];
+    stage2_imag_high_factor_2 <= cosine_plus_sine[16:8];
   end
 
   // partial products against the low byte and the high part of the twiddle side
@@ -135,45 +159,57 @@ module guava_ifft_twiddle #(
   wire [25:0] imag_high;
 
   guava_ifft_partial u_common_low (
-    .data         (stage2_common_low_data),
-    .factor_upper ({1'b0, stage2_common_low_upper}),
-    .factor_lower ({1'b0, stage2_common_low_lower}),
-    .product      (common_low)
+    .data_0   (stage2_common_low_data_0),
+    .data_1   (stage2_common_low_data_1),
+    .factor_0 ({1'b0, stage2_common_low_factor_0}),
+    .factor_1 ({1'b0, stage2_common_low_factor_1}),
+    .factor_2 ({1'b0, stage2_common_low_factor_2}),
+    .product  (common_low)
   );
 
   guava_ifft_partial u_common_high (
-    .data         (stage2_common_high_data),
-    .factor_upper ({stage2_common_high_upper[7], stage2_common_high_upper}),
-    .factor_lower ({stage2_common_high_lower[7], stage2_common_high_lower}),
-    .product      (common_high)
+    .data_0   (stage2_common_high_data_0),
+    .data_1   (stage2_common_high_data_1),
+    .factor_0 ({stage2_common_high_factor_0[7], stage2_common_high_factor_0}),
+    .factor_1 ({stage2_common_high_factor_1[7], stage2_common_high_factor_1}),
+    .factor_2 ({stage2_common_high_factor_2[7], stage2_common_high_factor_2}),
+    .product  (common_high)
   );
 
   guava_ifft_partial u_real_low (
-    .data         ({stage2_real_low_data[15], stage2_real_low_data}),
-    .factor_upper ({1'b0, stage2_real_low_upper}),
-    .factor_lower ({1'b0, stage2_real_low_lower}),
-    .product      (real_low)
+    .data_0   ({stage2_real_low_data_0[15], stage2_real_low_data_0}),
+    .data_1   ({stage2_real_low_data_1[15], stage2_real_low_data_1}),
+    .factor_0 ({1'b0, stage2_real_low_factor_0}),
+    .factor_1 ({1'b0, stage2_real_low_factor_1}),
+    .factor_2 ({1'b0, stage2_real_low_factor_2}),
+    .product  (real_low)
   );
 
   guava_ifft_partial u_real_high (
-    .data         ({stage2_real_high_data[15], stage2_real_high_data}),
-    .factor_upper (stage2_real_high_upper),
-    .factor_lower (stage2_real_high_lower),
-    .product      (real_high)
+    .data_0   ({stage2_real_high_data_0[15], stage2_real_high_data_0}),
+    .data_1   ({stage2_real_high_data_1[15], stage2_real_high_data_1}),
+    .factor_0 (stage2_real_high_factor_0),
+    .factor_1 (stage2_real_high_factor_1),
+    .factor_2 (stage2_real_high_factor_2),
+    .product  (real_high)
   );
 
   guava_ifft_partial u_imag_low (
-    .data         ({stage2_imag_low_data[15], stage2_imag_low_data}),
-    .factor_upper ({1'b0, stage2_imag_low_upper}),
-    .factor_lower ({1'b0, stage2_imag_low_lower}),
-    .product      (imag_low)
+    .data_0   ({stage2_imag_low_data_0[15], stage2_imag_low_data_0}),
+    .data_1   ({stage2_imag_low_data_1[15], stage2_imag_low_data_1}),
+    .factor_0 ({1'b0, stage2_imag_low_factor_0}),
+    .factor_1 ({1'b0, stage2_imag_low_factor_1}),
+    .factor_2 ({1'b0, stage2_imag_low_factor_2}),
+    .product  (imag_low)
   );
 
   guava_ifft_partial u_imag_high (
-    .data         ({stage2_imag_high_data[15], stage2_imag_high_data}),
-    .factor_upper (stage2_imag_high_upper),
-    .factor_lower (stage2_imag_high_lower),
-    .product      (imag_high)
+    .data_0   ({stage2_imag_high_data_0[15], stage2_imag_high_data_0}),
+    .data_1   ({stage2_imag_high_data_1[15], stage2_imag_high_data_1}),
+    .factor_0 (stage2_imag_high_factor_0),
+    .factor_1 (stage2_imag_high_factor_1),
+    .factor_2 (stage2_imag_high_factor_2),
+    .product  (imag_high)
   );
 
   reg        stage3_valid;

@@ -33,12 +33,16 @@ module guava_power
     .gated_clock (unit_clock)
   );
 
-  // hold the shift for the pass, one copy for each decoder and two for the shifter
+  // Hold the shift for the pass, in two copies for the rounding decoder, one
+  // for the overflow mask and one for each quarter of the shifter.
   wire       settings_clock;
   reg [4:0]  shift_round;
+  reg [4:0]  shift_round_copy;
   reg [4:0]  shift_limit;
-  reg [4:0]  shift_low_half;
-  reg [4:0]  shift_high_half;
+  reg [4:0]  shift_bottom;
+  reg [4:0]  shift_lower;
+  reg [4:0]  shift_upper;
+  reg [4:0]  shift_top;
 
   guava_clock_gate u_settings_gate (
     .clock       (clock),
@@ -49,14 +53,18 @@ module guava_power
 
   always @(posedge settings_clock) begin
     shift_round <= shift;
+    shift_round_copy <= shift;
     shift_limit <= shift;
-    shift_low_half <= shift;
-    shift_high_half <= shift;
+    shift_bottom <= shift;
+    shift_lower <= shift;
+    shift_upper <= shift;
+    shift_top <= shift;
   end
 
   // half an output LSB, and the bits at 16 + shift and above
   wire [31:0] shift_one = 32'd1 << shift_round;
-  wire [30:0] round_half = shift_one[31:1];
+  wire [31:0] shift_one_copy = 32'd1 << shift_round_copy;
+  wire [30:0] round_half = {shift_one_copy[31:16], shift_one[15:1]};
   wire [15:0] below_shift = (16'd1 << shift_limit) - 16'd1;
   wire [15:0] overflow_mask = ~below_shift;
 
@@ -84,17 +92,35 @@ module guava_power
     end
   end
 
-  // register the sample twice to share the multiplier loads
-  reg [15:0] stage1_i;
-  reg [15:0] stage1_i_copy;
-  reg [15:0] stage1_q;
-  reg [15:0] stage1_q_copy;
+  // Register the sample in six copies to share the multiplier loads. The
+  // byte products are built from nibbles, and each nibble of each copy meets
+  // only one nibble of the other operand.
+  reg [15:0] stage1_i_0;
+  reg [15:0] stage1_i_1;
+  reg [15:0] stage1_i_2;
+  reg [15:0] stage1_i_3;
+  reg [15:0] stage1_i_4;
+  reg [15:0] stage1_i_5;
+  reg [15:0] stage1_q_0;
+  reg [15:0] stage1_q_1;
+  reg [15:0] stage1_q_2;
+  reg [15:0] stage1_q_3;
+  reg [15:0] stage1_q_4;
+  reg [15:0] stage1_q_5;
 
   always @(posedge unit_clock) begin
-    stage1_i <= sample_data[15:0];
-    stage1_i_copy <= sample_data[15:0];
-    stage1_q <= sample_data[31:16];
-    stage1_q_copy <= sample_data[31:16];
+    stage1_i_0 <= sample_data[15:0];
+    stage1_i_1 <= sample_data[15:0];
+    stage1_i_2 <= sample_data[15:0];
+    stage1_i_3 <= sample_data[15:0];
+    stage1_i_4 <= sample_data[15:0];
+    stage1_i_5 <= sample_data[15:0];
+    stage1_q_0 <= sample_data[31:16];
+    stage1_q_1 <= sample_data[31:16];
+    stage1_q_2 <= sample_data[31:16];
+    stage1_q_3 <= sample_data[31:16];
+    stage1_q_4 <= sample_data[31:16];
+    stage1_q_5 <= sample_data[31:16];
   end
 
   reg       valid1;
@@ -120,12 +146,41 @@ module guava_power
   end
 
   // square by bytes: (256h + l)^2 = 65536h^2 + 512hl + l^2
-  wire signed [15:0] ii_high = $signed(stage1_i[15:8]) * $signed(stage1_i_copy[15:8]);
-  wire signed [15:0] ii_cross = $signed(stage1_i_copy[15:8]) * $signed({1'b0, stage1_i[7:0]});
-  wire        [15:0] ii_low = stage1_i[7:0] * stage1_i_copy[7:0];
-  wire signed [15:0] qq_high = $signed(stage1_q[15:8]) * $signed(stage1_q_copy[15:8]);
-  wire signed [15:0] qq_cross = $signed(stage1_q_copy[15:8]) * $signed({1'b0, stage1_q[7:0]});
-  wire        [15:0] qq_low = stage1_q[7:0] * stage1_q_copy[7:0];
+  wire signed [15:0] ii_high_0_0 = $signed({1'b0, stage1_i_0[11:8]}) * $signed({1'b0, stage1_i_2[11:8]});
+  wire signed [15:0] ii_high_0_1 = $signed({1'b0, stage1_i_1[11:8]}) * $signed(stage1_i_2[15:12]);
+  wire signed [15:0] ii_high_1_0 = $signed(stage1_i_0[15:12]) * $signed({1'b0, stage1_i_3[11:8]});
+  wire signed [15:0] ii_high_1_1 = $signed(stage1_i_1[15:12]) * $signed(stage1_i_3[15:12]);
+  wire        [15:0] ii_high = ii_high_0_0 + (ii_high_0_1 <<< 4) + (ii_high_1_0 <<< 4) + (ii_high_1_1 <<< 8);
+
+  wire signed [15:0] ii_cross_0_0 = $signed({1'b0, stage1_i_4[11:8]}) * $signed({1'b0, stage1_i_0[3:0]});
+  wire signed [15:0] ii_cross_0_1 = $signed({1'b0, stage1_i_5[11:8]}) * $signed({1'b0, stage1_i_0[7:4]});
+  wire signed [15:0] ii_cross_1_0 = $signed(stage1_i_4[15:12]) * $signed({1'b0, stage1_i_1[3:0]});
+  wire signed [15:0] ii_cross_1_1 = $signed(stage1_i_5[15:12]) * $signed({1'b0, stage1_i_1[7:4]});
+  wire        [15:0] ii_cross = ii_cross_0_0 + (ii_cross_0_1 <<< 4) + (ii_cross_1_0 <<< 4) + (ii_cross_1_1 <<< 8);
+
+  wire signed [15:0] ii_low_0_0 = $signed({1'b0, stage1_i_2[3:0]}) * $signed({1'b0, stage1_i_4[3:0]});
+  wire signed [15:0] ii_low_0_1 = $signed({1'b0, stage1_i_3[3:0]}) * $signed({1'b0, stage1_i_4[7:4]});
+  wire signed [15:0] ii_low_1_0 = $signed({1'b0, stage1_i_2[7:4]}) * $signed({1'b0, stage1_i_5[3:0]});
+  wire signed [15:0] ii_low_1_1 = $signed({1'b0, stage1_i_3[7:4]}) * $signed({1'b0, stage1_i_5[7:4]});
+  wire        [15:0] ii_low = ii_low_0_0 + (ii_low_0_1 <<< 4) + (ii_low_1_0 <<< 4) + (ii_low_1_1 <<< 8);
+
+  wire signed [15:0] qq_high_0_0 = $signed({1'b0, stage1_q_0[11:8]}) * $signed({1'b0, stage1_q_2[11:8]});
+  wire signed [15:0] qq_high_0_1 = $signed({1'b0, stage1_q_1[11:8]}) * $signed(stage1_q_2[15:12]);
+  wire signed [15:0] qq_high_1_0 = $signed(stage1_q_0[15:12]) * $signed({1'b0, stage1_q_3[11:8]});
+  wire signed [15:0] qq_high_1_1 = $signed(stage1_q_1[15:12]) * $signed(stage1_q_3[15:12]);
+  wire        [15:0] qq_high = qq_high_0_0 + (qq_high_0_1 <<< 4) + (qq_high_1_0 <<< 4) + (qq_high_1_1 <<< 8);
+
+  wire signed [15:0] qq_cross_0_0 = $signed({1'b0, stage1_q_4[11:8]}) * $signed({1'b0, stage1_q_0[3:0]});
+  wire signed [15:0] qq_cross_0_1 = $signed({1'b0, stage1_q_5[11:8]}) * $signed({1'b0, stage1_q_0[7:4]});
+  wire signed [15:0] qq_cross_1_0 = $signed(stage1_q_4[15:12]) * $signed({1'b0, stage1_q_1[3:0]});
+  wire signed [15:0] qq_cross_1_1 = $signed(stage1_q_5[15:12]) * $signed({1'b0, stage1_q_1[7:4]});
+  wire        [15:0] qq_cross = qq_cross_0_0 + (qq_cross_0_1 <<< 4) + (qq_cross_1_0 <<< 4) + (qq_cross_1_1 <<< 8);
+
+  wire signed [15:0] qq_low_0_0 = $signed({1'b0, stage1_q_2[3:0]}) * $signed({1'b0, stage1_q_4[3:0]});
+  wire signed [15:0] qq_low_0_1 = $signed({1'b0, stage1_q_3[3:0]}) * $signed({1'b0, stage1_q_4[7:4]});
+  wire signed [15:0] qq_low_1_0 = $signed({1'b0, stage1_q_2[7:4]}) * $signed({1'b0, stage1_q_5[3:0]});
+  wire signed [15:0] qq_low_1_1 = $signed({1'b0, stage1_q_3[7:4]}) * $signed({1'b0, stage1_q_5[7:4]});
+  wire        [15:0] qq_low = qq_low_0_0 + (qq_low_0_1 <<< 4) + (qq_low_1_0 <<< 4) + (qq_low_1_1 <<< 8);
 
   reg [15:0] stage2_ii_high;
   reg [15:0] stage2_ii_cross;
@@ -198,23 +253,38 @@ module guava_power
     end
   end
 
-  // shift right by 16, 8, 4, 2 and 1
+  // shift right by 16, 8, 4, 2 and 1, each quarter of a step on its own shift copy
   wire [30:0] by_sixteen;
   wire [22:0] by_eight;
   wire [18:0] by_four;
   wire [16:0] by_two;
   wire [15:0] by_one;
+  wire [30:0] power_high = {15'd0, stage3_power[31:16]};
 
-  assign by_sixteen[15:0] = shift_low_half[4] ? stage3_power[31:16] : stage3_power[15:0];
-  assign by_sixteen[30:16] = shift_high_half[4] ? 15'd0 : stage3_power[30:16];
-  assign by_eight[11:0] = shift_low_half[3] ? by_sixteen[19:8] : by_sixteen[11:0];
-  assign by_eight[22:12] = shift_high_half[3] ? by_sixteen[30:20] : by_sixteen[22:12];
-  assign by_four[9:0] = shift_low_half[2] ? by_eight[13:4] : by_eight[9:0];
-  assign by_four[18:10] = shift_high_half[2] ? by_eight[22:14] : by_eight[18:10];
-  assign by_two[8:0] = shift_low_half[1] ? by_four[10:2] : by_four[8:0];
-  assign by_two[16:9] = shift_high_half[1] ? by_four[18:11] : by_four[16:9];
-  assign by_one[7:0] = shift_low_half[0] ? by_two[8:1] : by_two[7:0];
-  assign by_one[15:8] = shift_high_half[0] ? by_two[16:9] : by_two[15:8];
+  assign by_sixteen[7:0] = shift_bottom[4] ? power_high[7:0] : stage3_power[7:0];
+  assign by_sixteen[15:8] = shift_lower[4] ? power_high[15:8] : stage3_power[15:8];
+  assign by_sixteen[23:16] = shift_upper[4] ? power_high[23:16] : stage3_power[23:16];
+  assign by_sixteen[30:24] = shift_top[4] ? power_high[30:24] : stage3_power[30:24];
+
+  assign by_eight[5:0] = shift_bottom[3] ? by_sixteen[13:8] : by_sixteen[5:0];
+  assign by_eight[11:6] = shift_lower[3] ? by_sixteen[19:14] : by_sixteen[11:6];
+  assign by_eight[17:12] = shift_upper[3] ? by_sixteen[25:20] : by_sixteen[17:12];
+  assign by_eight[22:18] = shift_top[3] ? by_sixteen[30:26] : by_sixteen[22:18];
+
+  assign by_four[4:0] = shift_bottom[2] ? by_eight[8:4] : by_eight[4:0];
+  assign by_four[9:5] = shift_lower[2] ? by_eight[13:9] : by_eight[9:5];
+  assign by_four[14:10] = shift_upper[2] ? by_eight[18:14] : by_eight[14:10];
+  assign by_four[18:15] = shift_top[2] ? by_eight[22:19] : by_eight[18:15];
+
+  assign by_two[4:0] = shift_bottom[1] ? by_four[6:2] : by_four[4:0];
+  assign by_two[8:5] = shift_lower[1] ? by_four[10:7] : by_four[8:5];
+  assign by_two[12:9] = shift_upper[1] ? by_four[14:11] : by_four[12:9];
+  assign by_two[16:13] = shift_top[1] ? by_four[18:15] : by_four[16:13];
+
+  assign by_one[3:0] = shift_bottom[0] ? by_two[4:1] : by_two[3:0];
+  assign by_one[7:4] = shift_lower[0] ? by_two[8:5] : by_two[7:4];
+  assign by_one[11:8] = shift_upper[0] ? by_two[12:9] : by_two[11:8];
+  assign by_one[15:12] = shift_top[0] ? by_two[16:13] : by_two[15:12];
 
   // saturate when a bit at 16 + shift or above is set
   wire        power_overflow = |(stage3_power[31:16] & overflow_mask);

@@ -312,20 +312,55 @@ module guava_rotator
   wire [16:0] difference_dc = {sine[15], sine} - {cosine[15], cosine};
   wire [16:0] sum_cd = {cosine[15], cosine} + {sine[15], sine};
 
-  reg [16:0] stage7_sum_uv;
-  reg [15:0] stage7_cosine;
-  reg [16:0] stage7_difference_dc;
-  reg [15:0] stage7_imag;
-  reg [16:0] stage7_sum_cd;
-  reg [15:0] stage7_real;
+  // Register the operands in copies to bound their fanout. Each multiplier
+  // is built from pieces of at most six bits of the 17-bit operand and
+  // nibbles of the 16-bit one. Copy n of the 17-bit operand meets nibble n,
+  // and copy m of the 16-bit operand meets piece m, so that every register
+  // bit drives a single small partial product.
+  reg [16:0] stage7_sum_uv_0;
+  reg [16:0] stage7_sum_uv_1;
+  reg [16:0] stage7_sum_uv_2;
+  reg [16:0] stage7_sum_uv_3;
+  reg [15:0] stage7_cosine_0;
+  reg [15:0] stage7_cosine_1;
+  reg [15:0] stage7_cosine_2;
+  reg [16:0] stage7_difference_dc_0;
+  reg [16:0] stage7_difference_dc_1;
+  reg [16:0] stage7_difference_dc_2;
+  reg [16:0] stage7_difference_dc_3;
+  reg [15:0] stage7_imag_0;
+  reg [15:0] stage7_imag_1;
+  reg [15:0] stage7_imag_2;
+  reg [16:0] stage7_sum_cd_0;
+  reg [16:0] stage7_sum_cd_1;
+  reg [16:0] stage7_sum_cd_2;
+  reg [16:0] stage7_sum_cd_3;
+  reg [15:0] stage7_real_0;
+  reg [15:0] stage7_real_1;
+  reg [15:0] stage7_real_2;
 
   always @(posedge unit_clock) begin
-    stage7_sum_uv <= sum_uv;
-    stage7_cosine <= cosine;
-    stage7_difference_dc <= difference_dc;
-    stage7_imag <= tone_imag;
-    stage7_sum_cd <= sum_cd;
-    stage7_real <= tone_real;
+    stage7_sum_uv_0 <= sum_uv;
+    stage7_sum_uv_1 <= sum_uv;
+    stage7_sum_uv_2 <= sum_uv;
+    stage7_sum_uv_3 <= sum_uv;
+    stage7_cosine_0 <= cosine;
+    stage7_cosine_1 <= cosine;
+    stage7_cosine_2 <= cosine;
+    stage7_difference_dc_0 <= difference_dc;
+    stage7_difference_dc_1 <= difference_dc;
+    stage7_difference_dc_2 <= difference_dc;
+    stage7_difference_dc_3 <= difference_dc;
+    stage7_imag_0 <= tone_imag;
+    stage7_imag_1 <= tone_imag;
+    stage7_imag_2 <= tone_imag;
+    stage7_sum_cd_0 <= sum_cd;
+    stage7_sum_cd_1 <= sum_cd;
+    stage7_sum_cd_2 <= sum_cd;
+    stage7_sum_cd_3 <= sum_cd;
+    stage7_real_0 <= tone_real;
+    stage7_real_1 <= tone_real;
+    stage7_real_2 <= tone_real;
   end
 
   reg real7;
@@ -344,13 +379,51 @@ module guava_rotator
     end
   end
 
-  // multiply by the low and high bytes of the 16-bit operand
-  wire signed [24:0] k1_low = $signed(stage7_sum_uv) * $signed({1'b0, stage7_cosine[7:0]});
-  wire signed [24:0] k1_high = $signed(stage7_sum_uv) * $signed(stage7_cosine[15:8]);
-  wire signed [24:0] k2_low = $signed(stage7_difference_dc) * $signed({1'b0, stage7_imag[7:0]});
-  wire signed [24:0] k2_high = $signed(stage7_difference_dc) * $signed(stage7_imag[15:8]);
-  wire signed [24:0] k3_low = $signed(stage7_sum_cd) * $signed({1'b0, stage7_real[7:0]});
-  wire signed [24:0] k3_high = $signed(stage7_sum_cd) * $signed(stage7_real[15:8]);
+  // multiply by the low and high bytes of the 16-bit operand, piece by piece
+  wire signed [24:0] k1_0_0 = $signed({1'b0, stage7_sum_uv_0[5:0]}) * $signed({1'b0, stage7_cosine_0[3:0]});
+  wire signed [24:0] k1_0_1 = $signed({1'b0, stage7_sum_uv_0[11:6]}) * $signed({1'b0, stage7_cosine_1[3:0]});
+  wire signed [24:0] k1_0_2 = $signed(stage7_sum_uv_0[16:12]) * $signed({1'b0, stage7_cosine_2[3:0]});
+  wire signed [24:0] k1_1_0 = $signed({1'b0, stage7_sum_uv_1[5:0]}) * $signed({1'b0, stage7_cosine_0[7:4]});
+  wire signed [24:0] k1_1_1 = $signed({1'b0, stage7_sum_uv_1[11:6]}) * $signed({1'b0, stage7_cosine_1[7:4]});
+  wire signed [24:0] k1_1_2 = $signed(stage7_sum_uv_1[16:12]) * $signed({1'b0, stage7_cosine_2[7:4]});
+  wire signed [24:0] k1_2_0 = $signed({1'b0, stage7_sum_uv_2[5:0]}) * $signed({1'b0, stage7_cosine_0[11:8]});
+  wire signed [24:0] k1_2_1 = $signed({1'b0, stage7_sum_uv_2[11:6]}) * $signed({1'b0, stage7_cosine_1[11:8]});
+  wire signed [24:0] k1_2_2 = $signed(stage7_sum_uv_2[16:12]) * $signed({1'b0, stage7_cosine_2[11:8]});
+  wire signed [24:0] k1_3_0 = $signed({1'b0, stage7_sum_uv_3[5:0]}) * $signed(stage7_cosine_0[15:12]);
+  wire signed [24:0] k1_3_1 = $signed({1'b0, stage7_sum_uv_3[11:6]}) * $signed(stage7_cosine_1[15:12]);
+  wire signed [24:0] k1_3_2 = $signed(stage7_sum_uv_3[16:12]) * $signed(stage7_cosine_2[15:12]);
+  wire        [24:0] k1_low = k1_0_0 + (k1_0_1 <<< 6) + (k1_0_2 <<< 12) + (k1_1_0 <<< 4) + (k1_1_1 <<< 10) + (k1_1_2 <<< 16);
+  wire        [24:0] k1_high = k1_2_0 + (k1_2_1 <<< 6) + (k1_2_2 <<< 12) + (k1_3_0 <<< 4) + (k1_3_1 <<< 10) + (k1_3_2 <<< 16);
+
+  wire signed [24:0] k2_0_0 = $signed({1'b0, stage7_difference_dc_0[5:0]}) * $signed({1'b0, stage7_imag_0[3:0]});
+  wire signed [24:0] k2_0_1 = $signed({1'b0, stage7_difference_dc_0[11:6]}) * $signed({1'b0, stage7_imag_1[3:0]});
+  wire signed [24:0] k2_0_2 = $signed(stage7_difference_dc_0[16:12]) * $signed({1'b0, stage7_imag_2[3:0]});
+  wire signed [24:0] k2_1_0 = $signed({1'b0, stage7_difference_dc_1[5:0]}) * $signed({1'b0, stage7_imag_0[7:4]});
+  wire signed [24:0] k2_1_1 = $signed({1'b0, stage7_difference_dc_1[11:6]}) * $signed({1'b0, stage7_imag_1[7:4]});
+  wire signed [24:0] k2_1_2 = $signed(stage7_difference_dc_1[16:12]) * $signed({1'b0, stage7_imag_2[7:4]});
+  wire signed [24:0] k2_2_0 = $signed({1'b0, stage7_difference_dc_2[5:0]}) * $signed({1'b0, stage7_imag_0[11:8]});
+  wire signed [24:0] k2_2_1 = $signed({1'b0, stage7_difference_dc_2[11:6]}) * $signed({1'b0, stage7_imag_1[11:8]});
+  wire signed [24:0] k2_2_2 = $signed(stage7_difference_dc_2[16:12]) * $signed({1'b0, stage7_imag_2[11:8]});
+  wire signed [24:0] k2_3_0 = $signed({1'b0, stage7_difference_dc_3[5:0]}) * $signed(stage7_imag_0[15:12]);
+  wire signed [24:0] k2_3_1 = $signed({1'b0, stage7_difference_dc_3[11:6]}) * $signed(stage7_imag_1[15:12]);
+  wire signed [24:0] k2_3_2 = $signed(stage7_difference_dc_3[16:12]) * $signed(stage7_imag_2[15:12]);
+  wire        [24:0] k2_low = k2_0_0 + (k2_0_1 <<< 6) + (k2_0_2 <<< 12) + (k2_1_0 <<< 4) + (k2_1_1 <<< 10) + (k2_1_2 <<< 16);
+  wire        [24:0] k2_high = k2_2_0 + (k2_2_1 <<< 6) + (k2_2_2 <<< 12) + (k2_3_0 <<< 4) + (k2_3_1 <<< 10) + (k2_3_2 <<< 16);
+
+  wire signed [24:0] k3_0_0 = $signed({1'b0, stage7_sum_cd_0[5:0]}) * $signed({1'b0, stage7_real_0[3:0]});
+  wire signed [24:0] k3_0_1 = $signed({1'b0, stage7_sum_cd_0[11:6]}) * $signed({1'b0, stage7_real_1[3:0]});
+  wire signed [24:0] k3_0_2 = $signed(stage7_sum_cd_0[16:12]) * $signed({1'b0, stage7_real_2[3:0]});
+  wire signed [24:0] k3_1_0 = $signed({1'b0, stage7_sum_cd_1[5:0]}) * $signed({1'b0, stage7_real_0[7:4]});
+  wire signed [24:0] k3_1_1 = $signed({1'b0, stage7_sum_cd_1[11:6]}) * $signed({1'b0, stage7_real_1[7:4]});
+  wire signed [24:0] k3_1_2 = $signed(stage7_sum_cd_1[16:12]) * $signed({1'b0, stage7_real_2[7:4]});
+  wire signed [24:0] k3_2_0 = $signed({1'b0, stage7_sum_cd_2[5:0]}) * $signed({1'b0, stage7_real_0[11:8]});
+  wire signed [24:0] k3_2_1 = $signed({1'b0, stage7_sum_cd_2[11:6]}) * $signed({1'b0, stage7_real_1[11:8]});
+  wire signed [24:0] k3_2_2 = $signed(stage7_sum_cd_2[16:12]) * $signed({1'b0, stage7_real_2[11:8]});
+  wire signed [24:0] k3_3_0 = $signed({1'b0, stage7_sum_cd_3[5:0]}) * $signed(stage7_real_0[15:12]);
+  wire signed [24:0] k3_3_1 = $signed({1'b0, stage7_sum_cd_3[11:6]}) * $signed(stage7_real_1[15:12]);
+  wire signed [24:0] k3_3_2 = $signed(stage7_sum_cd_3[16:12]) * $signed(stage7_real_2[15:12]);
+  wire        [24:0] k3_low = k3_0_0 + (k3_0_1 <<< 6) + (k3_0_2 <<< 12) + (k3_1_0 <<< 4) + (k3_1_1 <<< 10) + (k3_1_2 <<< 16);
+  wire        [24:0] k3_high = k3_2_0 + (k3_2_1 <<< 6) + (k3_2_2 <<< 12) + (k3_3_0 <<< 4) + (k3_3_1 <<< 10) + (k3_3_2 <<< 16);
 
   reg [24:0] stage8_k1_low;
   reg [24:0] stage8_k1_high;

@@ -37,7 +37,7 @@ module guava_search
 
   // positions are compared in 1/2048 of a sample, in which one bin is 1678
   localparam [10:0] BIN_STEP = 11'd1678;
-  localparam [10:0] HALF_BIN = 11'd839;
+  localparam [15:0] HALF_BIN = 16'd839;
   localparam [10:0] TONE_COUNT = 11'd839;
 
   reg  [1:0] state;
@@ -136,10 +136,15 @@ module guava_search
   // them has its own copy of the preset flag to keep fanout low.
   reg preset_control;
   reg preset_read;
+  reg preset_read_copy;
   reg preset_bin;
+  reg preset_bin_copy;
   reg preset_edge_low;
+  reg preset_edge_low_copy;
   reg preset_edge_high;
+  reg preset_edge_high_copy;
   reg preset_later;
+  reg preset_later_copy;
   reg preset_final;
   reg preset_count;
 
@@ -147,19 +152,29 @@ module guava_search
     if (reset | threshold_ready) begin
       preset_control <= 1'b0;
       preset_read <= 1'b0;
+      preset_read_copy <= 1'b0;
       preset_bin <= 1'b0;
+      preset_bin_copy <= 1'b0;
       preset_edge_low <= 1'b0;
+      preset_edge_low_copy <= 1'b0;
       preset_edge_high <= 1'b0;
+      preset_edge_high_copy <= 1'b0;
       preset_later <= 1'b0;
+      preset_later_copy <= 1'b0;
       preset_final <= 1'b0;
       preset_count <= 1'b0;
     end else if (begin_search) begin
       preset_control <= 1'b1;
       preset_read <= 1'b1;
+      preset_read_copy <= 1'b1;
       preset_bin <= 1'b1;
+      preset_bin_copy <= 1'b1;
       preset_edge_low <= 1'b1;
+      preset_edge_low_copy <= 1'b1;
       preset_edge_high <= 1'b1;
+      preset_edge_high_copy <= 1'b1;
       preset_later <= 1'b1;
+      preset_later_copy <= 1'b1;
       preset_final <= 1'b1;
       preset_count <= 1'b1;
     end
@@ -202,11 +217,19 @@ module guava_search
   reg [1:0] stage1_lane_low;
   reg [1:0] stage1_lane_high;
 
+  wire [9:0] read_first = window_end[9:0] + 10'd7;
+  wire [9:0] read_next = read_bin - 10'd1;
+
   always @(posedge scan_clock) begin
     if (preset_read) begin
-      read_bin <= window_end[9:0] + 10'd7;
+      read_bin[4:0] <= read_first[4:0];
     end else begin
-      read_bin <= read_bin - 10'd1;
+      read_bin[4:0] <= read_next[4:0];
+    end
+    if (preset_read_copy) begin
+      read_bin[9:5] <= read_first[9:5];
+    end else begin
+      read_bin[9:5] <= read_next[9:5];
     end
     stage1_word <= read_bin[7:0];
     stage1_lane_low <= read_bin[9:8];
@@ -278,21 +301,31 @@ module guava_search
 
   always @(posedge tracker_clock) begin
     if (preset_edge_low) begin
-      start_distance[10:0] <= first_distance[10:0];
+      start_distance[5:0] <= first_distance[5:0];
     end else begin
-      start_distance[10:0] <= distance_next[10:0];
+      start_distance[5:0] <= distance_next[5:0];
+    end
+    if (preset_edge_low_copy) begin
+      start_distance[10:6] <= first_distance[10:6];
+    end else begin
+      start_distance[10:6] <= distance_next[10:6];
     end
     if (preset_edge_high) begin
-      start_distance[21:11] <= first_distance[21:11];
+      start_distance[16:11] <= first_distance[16:11];
     end else begin
-      start_distance[21:11] <= distance_next[21:11];
+      start_distance[16:11] <= distance_next[16:11];
+    end
+    if (preset_edge_high_copy) begin
+      start_distance[21:17] <= first_distance[21:17];
+    end else begin
+      start_distance[21:17] <= distance_next[21:17];
     end
   end
 
   // Copies of the sign step the window counters, so that the sign bit itself
   // stays within the fanout limit.
   always @(posedge tracker_clock) begin
-    if (preset_edge_high) begin
+    if (preset_edge_high_copy) begin
       last_for_shift <= ~first_distance[21];
       last_for_index <= ~first_distance[21];
     end else begin
@@ -303,9 +336,14 @@ module guava_search
 
   always @(posedge tracker_clock) begin
     if (preset_later) begin
-      later_shift <= {window_ncs, 1'b0};
+      later_shift[5:0] <= {window_ncs[4:0], 1'b0};
     end else if (last_for_shift) begin
-      later_shift <= later_shift_next;
+      later_shift[5:0] <= later_shift_next[5:0];
+    end
+    if (preset_later_copy) begin
+      later_shift[10:6] <= window_ncs[9:5];
+    end else if (last_for_shift) begin
+      later_shift[10:6] <= later_shift_next[10:6];
     end
   end
 
@@ -325,11 +363,19 @@ module guava_search
     end
   end
 
+  wire [9:0] center_first = window_end[9:0] - 10'd1;
+  wire [9:0] center_next = center_bin - 10'd1;
+
   always @(posedge tracker_clock) begin
     if (preset_bin) begin
-      center_bin <= window_end[9:0] - 10'd1;
+      center_bin[4:0] <= center_first[4:0];
     end else begin
-      center_bin <= center_bin - 10'd1;
+      center_bin[4:0] <= center_next[4:0];
+    end
+    if (preset_bin_copy) begin
+      center_bin[9:5] <= center_first[9:5];
+    end else begin
+      center_bin[9:5] <= center_next[9:5];
     end
   end
 
