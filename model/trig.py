@@ -71,15 +71,16 @@ def write_verilog(path):
         "  output wire       value",
         ");",
         "",
-        "  // columns 0 to 14 hold the cosine bits, 15 to 29 the sine bits",
-        f"  localparam [{OCTANT}:0] ENTRIES =",
+        "  // Columns 0 to 14 hold the cosine bits and 15 to 29 the sine bits. Entries",
+        "  // above 512 are never read and are zero, so that every index is defined.",
+        "  localparam [1023:0] ENTRIES =",
     ]
     for column in range(30):
         bits = column_bits(column)
         number = sum(bit << index for index, bit in enumerate(bits))
-        lines.append(f"    (COLUMN == {column}) ? {OCTANT + 1}'h{number:0129x} :")
+        lines.append(f"    (COLUMN == {column}) ? 1024'h{number:0256x} :")
     lines += [
-        f"    {OCTANT + 1}'h0;",
+        "    1024'h0;",
         "",
         "  assign value = ENTRIES[index];",
         "",
