@@ -156,3 +156,10 @@ flow-check-%: $(FLOW_DIR)/place/placed.odb
 	@echo "flow: check $*"
 	@FLOW_DEF=$(abspath $(FLOW_PLACED_DEF)) FLOW_UTILIZATION="$(FLOW_PLACED_UTILIZATION)" \
 	  FLOW_REPORT=$(abspath $(FLOW_DIR)/place/$*.txt) $(FLOW_OPENROAD) scripts/$*.tcl
+
+# Small placement picture for the README
+doc/images/placement.png: $(FLOW_DIR)/place/placed.odb
+	@mkdir -p $(@D)
+	@echo "flow: small picture"
+	@env FLOW_DEF=$(abspath $(FLOW_PLACED_DEF)) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_RESOLUTION=0.35 \
+	  $(FLOW_OPENROAD) flow/picture.tcl > $(FLOW_DIR)/place/picture_small.log 2>&1

@@ -13,7 +13,11 @@ foreach macro $macro_cells {
 read_def $::env(FLOW_DEF)
 
 # Draw cells, macros and pins without the supply mesh
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} {
+  set resolution $::env(FLOW_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
   $::env(FLOW_PICTURE)
