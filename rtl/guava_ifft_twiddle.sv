@@ -34,7 +34,6 @@ module guava_ifft_twiddle #(
   );
 
   reg [COUNT_BITS-1:0]  position;
-  reg [COLUMN_BITS+1:0] angle_steps;
 
   // angle of the next position: column times row, scaled to 4096 steps
   wire [COLUMN_BITS-1:0] column = position[COLUMN_BITS-1:0];
@@ -45,21 +44,40 @@ module guava_ifft_twiddle #(
   always @(posedge step_clock) begin
     if (reset | restart) begin
       position <= FIRST_POSITION + 1'b1;
-      angle_steps <= 0;
     end else begin
       position <= position + 1'b1;
-      angle_steps <= product;
     end
   end
 
-  // angle in steps of 2 pi / 4096
-  wire [11:0] angle = {angle_steps, {(2 + 2 * PAIR){1'b0}}};
+  // Keep six copies of the angle, since its low bits reach the table
+  // columns' index registers through plain wires.
+  localparam integer ANGLE_COPIES = 6;
+  wire [12*ANGLE_COPIES-1:0] angle;
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < ANGLE_COPIES; copy = copy + 1) begin : g_angle
+      reg [COLUMN_BITS+1:0] angle_steps;
+
+      always @(posedge step_clock) begin
+        if (reset | restart) begin
+          angle_steps <= 0;
+        end else begin
+          angle_steps <= product;
+        end
+      end
+
+      // angle in steps of 2 pi / 4096
+      assign angle[12*copy +: 12] = {angle_steps, {(2 + 2 * PAIR){1'b0}}};
+    end
+  endgenerate
 
   wire [15:0] cosine;
   wire [15:0] sine;
 
   guava_sincos #(
-    .ZERO_BITS (2 + 2 * PAIR)
+    .ZERO_BITS    (2 + 2 * PAIR),
+    .ANGLE_COPIES (ANGLE_COPIES)
   ) u_sincos (
     .clock  (clock),
     .angle  (angle),

@@ -1,19 +1,31 @@
 // Cosine and sine of a 12-bit angle
 
 module guava_sincos #(
-  parameter integer ZERO_BITS = 0
+  parameter integer ZERO_BITS = 0,
+  parameter integer ANGLE_COPIES = 1
 ) (
-  input  wire        clock,
-  input  wire [11:0] angle,
+  input  wire                      clock,
+  input  wire [12*ANGLE_COPIES-1:0] angle,
   output reg  [15:0] cosine,
   output reg  [15:0] sine
 );
 
-  // fold the angle onto the first octant
+  // Fold each copy of the angle onto the first octant. Where the fold of a
+  // bit is a plain wire, a caller's angle register would load every column,
+  // so callers with registered angles pass several copies.
   wire [1:0] quadrant = angle[11:10];
   wire       octant_odd = angle[9];
-  wire [9:0] remainder = {1'b0, angle[8:0]};
-  wire [9:0] folded = octant_odd ? (10'd512 - remainder) : remainder;
+  wire [10*ANGLE_COPIES-1:0] folded;
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < ANGLE_COPIES; copy = copy + 1) begin : g_fold
+      wire [9:0] remainder = {1'b0, angle[12*copy +: 9]};
+      wire       odd = angle[12*copy + 9];
+
+      assign folded[10*copy +: 10] = odd ? (10'd512 - remainder) : remainder;
+    end
+  endgenerate
 
   reg [1:0] stage1_quadrant;
   reg       stage1_swap;
@@ -37,7 +49,7 @@ module guava_sincos #(
         .ZERO_BITS (ZERO_BITS)
       ) u_cosine (
         .clock  (clock),
-        .folded (folded),
+        .folded (folded[10*((2*bit_index) % ANGLE_COPIES) +: 10]),
         .value  (stage2_cosine_bits[bit_index])
       );
 
@@ -46,7 +58,7 @@ module guava_sincos #(
         .ZERO_BITS (ZERO_BITS)
       ) u_sine (
         .clock  (clock),
-        .folded (folded),
+        .folded (folded[10*((2*bit_index + 1) % ANGLE_COPIES) +: 10]),
         .value  (stage2_sine_bits[bit_index])
       );
     end
