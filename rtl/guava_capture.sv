@@ -88,7 +88,8 @@ module guava_capture
   wire [15:0] gain_imag;
 
   // unit clock gate
-  wire unit_enable = reset | start | done | (state != STATE_IDLE);
+  reg  load_peaks;
+  wire unit_enable = reset | start | load_peaks | done | (state != STATE_IDLE);
   wire unit_clock;
 
   guava_clock_gate u_unit_gate (
@@ -344,7 +345,17 @@ module guava_capture
     end
   end
 
-  // peak outputs, loaded at start and at the offset
+  // The peak outputs load one cycle after start, which nothing reads before
+  // done, so that start itself drives few loads.
+  always @(posedge unit_clock) begin
+    if (reset) begin
+      load_peaks <= 1'b0;
+    end else begin
+      load_peaks <= start;
+    end
+  end
+
+  // peak outputs, loaded after start and at the offset
   genvar output_peak;
   generate
     for (output_peak = 0; output_peak < NPEAK; output_peak = output_peak + 1) begin : result_peak
@@ -354,13 +365,13 @@ module guava_capture
 
       guava_clock_gate u_gate (
         .clock       (clock),
-        .enable      (start | (offset_write & (peak == output_peak))),
+        .enable      (load_peaks | (offset_write & (peak == output_peak))),
         .scan_enable (scan_enable),
         .gated_clock (peak_clock)
       );
 
       always @(posedge peak_clock) begin
-        if (start) begin
+        if (load_peaks) begin
           bin <= start_bin[output_peak*10 +: 10];
           delta <= 6'd0;
         end else begin
