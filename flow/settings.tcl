@@ -86,7 +86,9 @@ set tap_distance 25
 # Floorplan: supply mesh on M8 and M9 over M1 and M2 rails
 set rail_width 0.018
 set mesh_width 1.6
-set mesh_pitch 10.0
+# A pitch under 9.8 um leaves no gap between straps of one net that a
+# two-port macro (8.36 um wide) can fall into.
+set mesh_pitch 7.5
 set mesh_offset 2.5
 set mesh_cut_pitch 0.114
 set stack_cut_pitch 0.078

@@ -360,18 +360,28 @@ module guava_capture
   generate
     for (output_peak = 0; output_peak < NPEAK; output_peak = output_peak + 1) begin : result_peak
       wire      peak_clock;
+      reg       load;
       reg [9:0] bin;
       reg [5:0] delta;
 
+      // keep a copy of the load flag for each peak
+      always @(posedge unit_clock) begin
+        if (reset) begin
+          load <= 1'b0;
+        end else begin
+          load <= start;
+        end
+      end
+
       guava_clock_gate u_gate (
         .clock       (clock),
-        .enable      (load_peaks | (offset_write & (peak == output_peak))),
+        .enable      (load | (offset_write & (peak == output_peak))),
         .scan_enable (scan_enable),
         .gated_clock (peak_clock)
       );
 
       always @(posedge peak_clock) begin
-        if (load_peaks) begin
+        if (load) begin
           bin <= start_bin[output_peak*10 +: 10];
           delta <= 6'd0;
         end else begin

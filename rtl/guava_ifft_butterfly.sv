@@ -64,9 +64,9 @@ module guava_ifft_butterfly #(
 
   wire [1:0] swap_real;
   wire [1:0] swap_imag;
-  wire [1:0] sum_negate_real;
-  wire [1:0] difference_negate_real;
-  wire [1:0] difference_negate_imag;
+  wire [2:0] sum_negate_real;
+  wire [2:0] difference_negate_real;
+  wire [2:0] difference_negate_imag;
 
   generate
     if (SECOND != 0) begin : g_rotate
@@ -75,16 +75,16 @@ module guava_ifft_butterfly #(
 
       reg [1:0] swap_real_copy;
       reg [1:0] swap_imag_copy;
-      reg [1:0] sum_negate_real_copy;
-      reg [1:0] difference_negate_real_copy;
-      reg [1:0] difference_negate_imag_copy;
+      reg [2:0] sum_negate_real_copy;
+      reg [2:0] difference_negate_real_copy;
+      reg [2:0] difference_negate_imag_copy;
 
       always @(posedge step_clock) begin
         swap_real_copy <= {2{rotate_next}};
         swap_imag_copy <= {2{rotate_next}};
-        sum_negate_real_copy <= {2{rotate_next}};
-        difference_negate_real_copy <= {2{butterfly_next & ~rotate_next}};
-        difference_negate_imag_copy <= {2{butterfly_next}};
+        sum_negate_real_copy <= {3{rotate_next}};
+        difference_negate_real_copy <= {3{butterfly_next & ~rotate_next}};
+        difference_negate_imag_copy <= {3{butterfly_next}};
       end
 
       assign swap_real = swap_real_copy;
@@ -93,17 +93,17 @@ module guava_ifft_butterfly #(
       assign difference_negate_real = difference_negate_real_copy;
       assign difference_negate_imag = difference_negate_imag_copy;
     end else begin : g_plain
-      reg [1:0] difference_negate_real_copy;
-      reg [1:0] difference_negate_imag_copy;
+      reg [2:0] difference_negate_real_copy;
+      reg [2:0] difference_negate_imag_copy;
 
       always @(posedge step_clock) begin
-        difference_negate_real_copy <= {2{butterfly_next}};
-        difference_negate_imag_copy <= {2{butterfly_next}};
+        difference_negate_real_copy <= {3{butterfly_next}};
+        difference_negate_imag_copy <= {3{butterfly_next}};
       end
 
       assign swap_real = 2'b00;
       assign swap_imag = 2'b00;
-      assign sum_negate_real = 2'b00;
+      assign sum_negate_real = 3'b000;
       assign difference_negate_real = difference_negate_real_copy;
       assign difference_negate_imag = difference_negate_imag_copy;
     end
@@ -130,9 +130,9 @@ module guava_ifft_butterfly #(
   wire [17:0] sum_gate_imag_mask = {{9{sum_gate_imag[1]}}, {9{sum_gate_imag[0]}}};
   wire [17:0] difference_gate_real_mask = {{9{difference_gate_real[1]}}, {9{difference_gate_real[0]}}};
   wire [17:0] difference_gate_imag_mask = {{9{difference_gate_imag[1]}}, {9{difference_gate_imag[0]}}};
-  wire [17:0] sum_negate_real_mask = {{9{sum_negate_real[1]}}, {9{sum_negate_real[0]}}};
-  wire [17:0] difference_negate_real_mask = {{9{difference_negate_real[1]}}, {9{difference_negate_real[0]}}};
-  wire [17:0] difference_negate_imag_mask = {{9{difference_negate_imag[1]}}, {9{difference_negate_imag[0]}}};
+  wire [17:0] sum_negate_real_mask = {{6{sum_negate_real[2]}}, {6{sum_negate_real[1]}}, {6{sum_negate_real[0]}}};
+  wire [17:0] difference_negate_real_mask = {{6{difference_negate_real[2]}}, {6{difference_negate_real[1]}}, {6{difference_negate_real[0]}}};
+  wire [17:0] difference_negate_imag_mask = {{6{difference_negate_imag[2]}}, {6{difference_negate_imag[1]}}, {6{difference_negate_imag[0]}}};
 
   wire [17:0] sum_real_addend = sum_gate_real_mask & (sum_negate_real_mask ^ operand_real_wide);
   wire [17:0] sum_imag_addend = sum_gate_imag_mask & operand_imag_wide;

@@ -109,7 +109,7 @@ module guava_prach
   wire        power_start;
   wire        power_done;
   wire        search_start;
-  wire        search_neighbor;
+  wire [1:0]  search_neighbor;
   wire        search_mirror;
   wire [1:0]  search_slot;
   wire        search_done;
@@ -302,7 +302,7 @@ module guava_prach
     .reset              (core_reset),
     .scan_enable        (scan_en),
     .start              (search_start),
-    .neighbor           (search_neighbor),
+    .neighbor_copies    (search_neighbor),
     .mirror             (search_mirror),
     .slot               (search_slot),
     .carrier            (carrier),

@@ -7,7 +7,7 @@ module guava_search
   input  wire                     reset,
   input  wire                     scan_enable,
   input  wire                     start,
-  input  wire                     neighbor,
+  input  wire [1:0]               neighbor_copies,
   input  wire                     mirror,
   input  wire [1:0]               slot,
   input  wire [3:0]               carrier,
@@ -27,6 +27,11 @@ module guava_search
   output wire [3:0]               list_length,
   output wire [10:0]              above_count
 );
+
+  // The neighbor flag comes in two copies: one selects the threshold factor,
+  // the other steers the rest of the search.
+  wire neighbor = neighbor_copies[0];
+  wire neighbor_factor = neighbor_copies[1];
 
   localparam [1:0] STATE_IDLE = 2'd0;
   localparam [1:0] STATE_THRESHOLD = 2'd1;
@@ -127,7 +132,7 @@ module guava_search
     .scan_enable (scan_enable),
     .start       (begin_search),
     .noise_mean  (noise_mean),
-    .factor      (neighbor ? threshold_neighbor : threshold_own),
+    .factor      (neighbor_factor ? threshold_neighbor : threshold_own),
     .ready       (threshold_ready),
     .threshold   (threshold)
   );

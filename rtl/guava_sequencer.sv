@@ -28,7 +28,7 @@ module guava_sequencer
   output reg         power_start,
   input  wire        power_done,
   output reg         search_start,
-  output reg         search_neighbor,
+  output reg  [1:0]  search_neighbor,
   output reg         search_mirror,
   output reg  [1:0]  search_slot,
   input  wire        search_done,
@@ -282,7 +282,7 @@ module guava_sequencer
     if (reset) begin
       rotator_slot <= 2'd0;
       rotator_mirror <= 1'b0;
-      search_neighbor <= 1'b0;
+      search_neighbor <= 2'b00;
       search_mirror <= 1'b0;
       search_slot <= 2'd0;
       capture_pass <= 2'd0;
@@ -294,7 +294,7 @@ module guava_sequencer
         rotator_mirror <= mirror | mirror_start;
       end
       if (issue_search) begin
-        search_neighbor <= neighbor_slot;
+        search_neighbor <= {2{neighbor_slot}};
         search_mirror <= mirror;
         search_slot <= slot;
       end

@@ -35,7 +35,7 @@ module search_tb;
     .reset              (reset),
     .scan_enable        (1'b0),
     .start              (start),
-    .neighbor           (neighbor),
+    .neighbor_copies    ({2{neighbor}}),
     .mirror             (mirror),
     .slot               (slot),
     .carrier            (carrier),

@@ -32,7 +32,8 @@ module sequencer_tb;
   wire        power_start;
   reg         power_done = 1'b0;
   wire        search_start;
-  wire        search_neighbor;
+  wire [1:0]  search_neighbor_copies;
+  wire        search_neighbor = search_neighbor_copies[0];
   wire        search_mirror;
   wire [1:0]  search_slot;
   reg         search_done = 1'b0;
@@ -72,7 +73,7 @@ module sequencer_tb;
     .power_start      (power_start),
     .power_done       (power_done),
     .search_start     (search_start),
-    .search_neighbor  (search_neighbor),
+    .search_neighbor  (search_neighbor_copies),
     .search_mirror    (search_mirror),
     .search_slot      (search_slot),
     .search_done      (search_done),
