@@ -361,15 +361,18 @@ module guava_capture
     for (output_peak = 0; output_peak < NPEAK; output_peak = output_peak + 1) begin : result_peak
       wire      peak_clock;
       reg       load;
+      reg       load_bin;
       reg [9:0] bin;
       reg [5:0] delta;
 
-      // keep a copy of the load flag for each peak
+      // keep two copies of the load flag for each peak
       always @(posedge unit_clock) begin
         if (reset) begin
           load <= 1'b0;
+          load_bin <= 1'b0;
         end else begin
           load <= start;
+          load_bin <= start;
         end
       end
 
@@ -381,11 +384,17 @@ module guava_capture
       );
 
       always @(posedge peak_clock) begin
-        if (load) begin
+        if (load_bin) begin
           bin <= start_bin[output_peak*10 +: 10];
-          delta <= 6'd0;
         end else begin
           bin <= bin + {9'd0, bin_step};
+        end
+      end
+
+      always @(posedge peak_clock) begin
+        if (load) begin
+          delta <= 6'd0;
+        end else begin
           delta <= code;
         end
       end

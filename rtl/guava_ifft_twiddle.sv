@@ -49,9 +49,9 @@ module guava_ifft_twiddle #(
     end
   end
 
-  // Keep six copies of the angle, since its low bits reach the table
+  // Keep eight copies of the angle, since its low bits reach the table
   // columns' index registers through plain wires.
-  localparam integer ANGLE_COPIES = 6;
+  localparam integer ANGLE_COPIES = 8;
   wire [12*ANGLE_COPIES-1:0] angle;
 
   genvar copy;
