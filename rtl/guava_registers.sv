@@ -103,6 +103,7 @@ module guava_registers (
 
   // decoded request
   reg [SELECTS-1:0] selected;
+  reg [SELECTS-1:0] selected_upper;
   reg [3:0]         selected_stage_high;
   reg               perform_plain;
   reg               perform_write;
@@ -194,25 +195,66 @@ module guava_registers (
 
   // read multiplexer
   wire [31:0] status_word = {21'd0, slot_in_use, 1'b0, loaded, 1'b0, start, occasion_ready, engine_busy};
-  wire [31:0] plain_read_data =
-      ({32{selected[SELECT_ID]}} & ID_VALUE) |
-      ({32{selected[SELECT_CONTROL]}} & {31'd0, start}) |
-      ({32{selected[SELECT_STATUS]}} & status_word) |
-      ({32{selected[SELECT_IRQ_STATUS]}} & {30'd0, irq_status}) |
-      ({32{selected[SELECT_IRQ_ENABLE]}} & {30'd0, irq_enable}) |
-      ({32{selected[SELECT_NOISE_MEAN]}} & {16'd0, noise_mean}) |
-      ({32{selected[SELECT_ABOVE_COUNT]}} & {21'd0, above_count}) |
-      ({32{selected[SELECT_CANCEL_CYCLES]}} & {16'd0, cancel_cycles}) |
-      ({32{selected[SELECT_CARRIER]}} & {28'd0, carrier_value}) |
-      ({32{selected[SELECT_NEIGHBOR_ENABLE]}} & {30'd0, neighbor_enable_value}) |
-      ({32{selected[SELECT_NCS]}} & {22'd0, ncs_value}) |
-      ({32{selected[SELECT_THRESHOLD_OWN]}} & {16'd0, threshold_own_value}) |
-      ({32{selected[SELECT_THRESHOLD_NEIGHBOR]}} & {16'd0, threshold_neighbor_value}) |
-      ({32{selected[SELECT_PASS_LIMIT]}} & {29'd0, pass_limit_value}) |
-      ({32{selected[SELECT_IFFT_SHIFT]}} & {22'd0, ifft_shift_value}) |
-      ({32{selected[SELECT_POWER_SHIFT]}} & {27'd0, power_shift_value}) |
-      ({32{selected[SELECT_REBUILD_GAIN]}} & {16'd0, rebuild_gain_value}) |
-      stage_read_data;
+  // Each select drives the low half of the word, and its copy the high half,
+  // to keep each register's loads within limits.
+  wire [31:0] read_id = ID_VALUE;
+  wire [31:0] read_control = {31'd0, start};
+  wire [31:0] read_status = status_word;
+  wire [31:0] read_irq_status = {30'd0, irq_status};
+  wire [31:0] read_irq_enable = {30'd0, irq_enable};
+  wire [31:0] read_noise_mean = {16'd0, noise_mean};
+  wire [31:0] read_above_count = {21'd0, above_count};
+  wire [31:0] read_cancel_cycles = {16'd0, cancel_cycles};
+  wire [31:0] read_carrier = {28'd0, carrier_value};
+  wire [31:0] read_neighbor_enable = {30'd0, neighbor_enable_value};
+  wire [31:0] read_ncs = {22'd0, ncs_value};
+  wire [31:0] read_threshold_own = {16'd0, threshold_own_value};
+  wire [31:0] read_threshold_neighbor = {16'd0, threshold_neighbor_value};
+  wire [31:0] read_pass_limit = {29'd0, pass_limit_value};
+  wire [31:0] read_ifft_shift = {22'd0, ifft_shift_value};
+  wire [31:0] read_power_shift = {27'd0, power_shift_value};
+  wire [31:0] read_rebuild_gain = {16'd0, rebuild_gain_value};
+  wire [31:0] plain_read_data;
+
+  assign plain_read_data[15:0] =
+      ({16{selected[SELECT_ID]}} & read_id[15:0]) |
+      ({16{selected[SELECT_CONTROL]}} & read_control[15:0]) |
+      ({16{selected[SELECT_STATUS]}} & read_status[15:0]) |
+      ({16{selected[SELECT_IRQ_STATUS]}} & read_irq_status[15:0]) |
+      ({16{selected[SELECT_IRQ_ENABLE]}} & read_irq_enable[15:0]) |
+      ({16{selected[SELECT_NOISE_MEAN]}} & read_noise_mean[15:0]) |
+      ({16{selected[SELECT_ABOVE_COUNT]}} & read_above_count[15:0]) |
+      ({16{selected[SELECT_CANCEL_CYCLES]}} & read_cancel_cycles[15:0]) |
+      ({16{selected[SELECT_CARRIER]}} & read_carrier[15:0]) |
+      ({16{selected[SELECT_NEIGHBOR_ENABLE]}} & read_neighbor_enable[15:0]) |
+      ({16{selected[SELECT_NCS]}} & read_ncs[15:0]) |
+      ({16{selected[SELECT_THRESHOLD_OWN]}} & read_threshold_own[15:0]) |
+      ({16{selected[SELECT_THRESHOLD_NEIGHBOR]}} & read_threshold_neighbor[15:0]) |
+      ({16{selected[SELECT_PASS_LIMIT]}} & read_pass_limit[15:0]) |
+      ({16{selected[SELECT_IFFT_SHIFT]}} & read_ifft_shift[15:0]) |
+      ({16{selected[SELECT_POWER_SHIFT]}} & read_power_shift[15:0]) |
+      ({16{selected[SELECT_REBUILD_GAIN]}} & read_rebuild_gain[15:0]) |
+      stage_read_data[15:0];
+
+  assign plain_read_data[31:16] =
+      ({16{selected_upper[SELECT_ID]}} & read_id[31:16]) |
+      ({16{selected_upper[SELECT_CONTROL]}} & read_control[31:16]) |
+      ({16{selected_upper[SELECT_STATUS]}} & read_status[31:16]) |
+      ({16{selected_upper[SELECT_IRQ_STATUS]}} & read_irq_status[31:16]) |
+      ({16{selected_upper[SELECT_IRQ_ENABLE]}} & read_irq_enable[31:16]) |
+      ({16{selected_upper[SELECT_NOISE_MEAN]}} & read_noise_mean[31:16]) |
+      ({16{selected_upper[SELECT_ABOVE_COUNT]}} & read_above_count[31:16]) |
+      ({16{selected_upper[SELECT_CANCEL_CYCLES]}} & read_cancel_cycles[31:16]) |
+      ({16{selected_upper[SELECT_CARRIER]}} & read_carrier[31:16]) |
+      ({16{selected_upper[SELECT_NEIGHBOR_ENABLE]}} & read_neighbor_enable[31:16]) |
+      ({16{selected_upper[SELECT_NCS]}} & read_ncs[31:16]) |
+      ({16{selected_upper[SELECT_THRESHOLD_OWN]}} & read_threshold_own[31:16]) |
+      ({16{selected_upper[SELECT_THRESHOLD_NEIGHBOR]}} & read_threshold_neighbor[31:16]) |
+      ({16{selected_upper[SELECT_PASS_LIMIT]}} & read_pass_limit[31:16]) |
+      ({16{selected_upper[SELECT_IFFT_SHIFT]}} & read_ifft_shift[31:16]) |
+      ({16{selected_upper[SELECT_POWER_SHIFT]}} & read_power_shift[31:16]) |
+      ({16{selected_upper[SELECT_REBUILD_GAIN]}} & read_rebuild_gain[31:16]) |
+      stage_read_data[31:16];
 
   // pick the lane of a window read
   wire [7:0] window_byte [0:3];
@@ -305,6 +347,7 @@ module guava_registers (
 
   always @(posedge decode_clock) begin
     selected <= hit & {SELECTS{plain_read | plain_write}};
+    selected_upper <= hit & {SELECTS{plain_read | plain_write}};
     selected_stage_high <= hit[SELECT_STAGE0 +: 4] & {4{plain_read}};
     perform_plain <= plain_read | plain_write;
     perform_write <= plain_write;
