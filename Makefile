@@ -7,6 +7,7 @@ THREADS ?= 8
 include tools/tools.mk
 include tools/bench.mk
 include flow/flow.mk
+include tools/equiv.mk
 
 RTL_FILES = $(shell $(PYTHON) scripts/filelist.py files)
 MACRO_MODELS = $(wildcard rtl/models/*.v)
