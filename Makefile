@@ -13,7 +13,7 @@ RTL_FILES = $(shell $(PYTHON) scripts/filelist.py files)
 MACRO_MODELS = $(wildcard rtl/models/*.v)
 UNITS = $(notdir $(wildcard tests/unit/*))
 
-.PHONY: lint units cases ci unit-%
+.PHONY: lint units cases unit-%
 
 # lint the whole design
 lint:
@@ -33,3 +33,9 @@ units: $(addprefix unit-,$(UNITS))
 # regenerate the testbench cases from the model
 cases:
 	$(PYTHON) model/cases.py tests/cases
+
+# the checks that CI runs on every landing
+ci:
+	scripts/ci.sh
+
+.PHONY: ci
