@@ -170,12 +170,14 @@ Part              Layer  Width µm   Pitch                            Joined to
 ================  =====  =========  ===============================  ======================================
 Rails             M1     0.018      every row edge                   M2 rails
 Rails             M2     0.018      every row edge                   M9 straps, by stacks through M3 to M8
-Vertical straps   M9     1.6        10 µm, VSS at 4.66, VDD at 9.66  M8 straps
-Horizontal        M8     1.6        10 µm, VSS at 4.66, VDD at 9.66  M9 straps
+Vertical straps   M9     1.6        7.5 µm, VSS at 4.66, VDD 8.41    M8 straps
+Horizontal        M8     1.6        7.5 µm, VSS at 4.66, VDD 8.41    M9 straps
 Macro pins        M4                macro's own                      M9 straps above, by stacks
 ================  =====  =========  ===============================  ======================================
 
-The M9 straps run over the macros and join their M4 supply pins. The M8
+The pitch is under 9.8 µm, so that no two-port macro (8.36 µm wide) can lie
+between two straps of one net and miss its supply. The M9 straps run over
+the macros and join their M4 supply pins. The M8
 straps stop at the macros. The stacks into the rails and the macros use a
 cut pitch of 0.078 µm, so that the V6 cuts keep their spacing, and the
 M8-to-M9 vias use 0.114 µm. The floorplan stops unless every shape of VDD
@@ -201,13 +203,14 @@ strap. The pitch follows from the block's power density.
   above the block.
 
 You feed each rail at the crossings of its own M9 and M8 straps, on a 30 µm
-grid, with the two rails offset by 15 µm in both directions.
+grid, with the VSS points 11.25 µm from the VDD points in both directions,
+so that each lies on a strap crossing of its own net.
 
 =====  ======================  ======================  ======  =============
 Rail   x (µm)                  y (µm)                  Layer   Points, trial
 =====  ======================  ======================  ======  =============
-VDD    9.66 + 30i              9.66 + 30j              M9      9 × 6 = 54
-VSS    24.66 + 30i             24.66 + 30j             M9      8 × 5 = 40
+VDD    8.41 + 30i              8.41 + 30j              M9      9 × 6 = 54
+VSS    19.66 + 30i             19.66 + 30j             M9      9 × 6 = 54
 =====  ======================  ======================  ======  =============
 
 The drop itself has not been computed yet: sign-off's drop check needs the
@@ -311,26 +314,28 @@ Synthesis by unit
 -----------------
 
 The design review asked for the cells of each unit from the first full
-synthesis, to settle ``NPEAK``. It gave 81,372 cells at ``NPEAK`` = 2,
-including the ten macros, with 17,254 registers. The synthesis writes
+synthesis, to settle ``NPEAK``. The table gives the synthesis of the RTL of
+run R12 (commit 678f1f7), after the fanout fixes: 91,294 cells at ``NPEAK``
+= 2, including the ten macros, with 22,006 registers. The first full
+synthesis with single-column tables gave 81,372 cells. The synthesis writes
 this table to ``build/flow/synth/reports/cells_by_unit.txt``.
 
 =================  ======  ========================================================
 Unit               Cells   Note
 =================  ======  ========================================================
-u_canceller        33,048  two peaks, four lanes
-u_ifft             25,869  four delay macros included
-u_rotator          5,938
-u_capture          4,418
-u_search           3,407
-u_power            2,519
-u_detect           1,728
-u_bank_select      1,635
-u_registers        1,439
-u_ingest           517
-u_sequencer        392
-u_bridge           279
-Other              183     port buffers, reset synchronizers, six macros
+u_canceller        38,940  two peaks, four lanes
+u_ifft             27,833  four delay macros included
+u_rotator           7,469
+u_capture           4,616
+u_search            3,434
+u_power             2,805
+u_detect            1,721
+u_bank_select       1,651
+u_registers         1,446
+u_ingest              511
+u_sequencer           408
+u_bridge              280
+Other              ~180    port buffers, reset synchronizers, six macros
 =================  ======  ========================================================
 
-This is 40% over the 58,000 cells that the plan estimated.
+This is 57% over the 58,000 cells that the plan estimated.

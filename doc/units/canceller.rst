@@ -130,8 +130,8 @@ n + 3        ``stage0_phase``                    Phase register of each peak, wh
 n + 4 to 6   ``u_sincos``                        Octant fold, table and quadrant of each peak
 n + 7        ``stage4_*``                        Copies of c, s and c + s for each antenna and
                                                  each partial product
-n + 8        ``stage5_*``                        Products split on the low and high byte of the
-                                                 amplitude constant
+n + 8        ``stage5_*``                        Products summed from pieces of at most six bits
+                                                 of the amplitude constant
 n + 9        ``stage6_real``, ``stage6_imag``    r\ :sub:`p` of each peak and antenna
 n + 10       ``stage7_rebuilt`` of lane n mod 4  R of the four antennas
 13 + 4m      ``stage7_stored``                   Word m as read from the four banks

@@ -187,8 +187,9 @@ selection:
 Stage       Register                         Content
 ==========  ===============================  ===================================================
 0           ``stage0_*``                     One-hot selects of peak, antenna, item and operand B
-1           ``stage1_a_*``, ``stage1_b``     Operands: 16-bit A, 17-bit B, one A copy per partial
-2           ``stage2_low``, ``stage2_high``  A × B[7:0] and A × B[16:8]
+1           ``stage1_a_*``, ``stage1_b_*``   Operands: 16-bit A, 17-bit B, copied per partial
+2           ``stage2_low``, ``stage2_high``  A × B[7:0] and A × B[16:8], each summed from
+                                             products of pieces of at most six bits
 3           ``stage3_product``               33-bit product
 4           ``stage4_accumulator``           36-bit sum, started from 0, the rounding half or the
                                              numerator

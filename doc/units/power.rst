@@ -83,9 +83,9 @@ An output that is on the inputs in cycle t gives its read or write in cycle
 t + 5. ``done`` is asserted 7 cycles after the last output of antenna 3, two
 cycles after the last write, and ``noise_mean`` takes its new value in the
 same cycle. The model gives the two figures as ``ACCESS_LATENCY`` and
-``DONE_LATENCY``. The pipeline registers the input twice (``stage1_i``,
-``stage1_i_copy`` and the same for Q) to share the multiplier loads, then the
-byte products of the squares (``stage2_*``), the rounded sum
+``DONE_LATENCY``. The pipeline registers the input in six copies (``stage1_i_0`` to
+``stage1_i_5`` and the same for Q), one for each group of partial products,
+then the partial products of the squares (``stage2_*``), the rounded sum
 (``stage3_power``), and the shifted and saturated power (``stage4_power``).
 Each square is formed from three 8x8 products, (256h + l)² = 65536h² +
 512hl + l², where h is the signed high byte and l the unsigned low byte.
