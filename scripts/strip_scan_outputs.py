@@ -4,6 +4,7 @@ The equivalence check compares the functional ports only: the RTL ties the
 scan outputs low and the layout stitches the chains to them.
 """
 
+import re
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
@@ -12,15 +13,14 @@ with open(source) as handle:
     text = handle.read()
 
 header_end = text.index(");")
-header = text[:header_end]
-if ", scan_out" not in header:
+header, count = re.subn(r",\s*scan_out\b", "", text[:header_end], count=1)
+if count != 1:
     sys.exit("strip scan outputs: no scan_out port in the module header")
-text = header.replace(", scan_out", "", 1) + text[header_end:]
+text = header + text[header_end:]
 
-declaration = "  output [7:0] scan_out;"
-if declaration not in text:
+text, count = re.subn(r"\boutput\s+\[7:0\]\s+scan_out\s*;", "wire [7:0] scan_out;", text, count=1)
+if count != 1:
     sys.exit("strip scan outputs: no scan_out declaration")
-text = text.replace(declaration, "  wire [7:0] scan_out;", 1)
 
 with open(target, "w") as handle:
     handle.write(text)
