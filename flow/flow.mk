@@ -161,5 +161,5 @@ flow-check-%: $(FLOW_DIR)/place/placed.odb
 doc/images/placement.png: $(FLOW_DIR)/place/placed.odb
 	@mkdir -p $(@D)
 	@echo "flow: small picture"
-	@env FLOW_DEF=$(abspath $(FLOW_PLACED_DEF)) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_RESOLUTION=0.35 \
+	@env FLOW_DEF=$(abspath $(FLOW_PLACED_DEF)) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_RESOLUTION=0.25 \
 	  $(FLOW_OPENROAD) flow/picture.tcl > $(FLOW_DIR)/place/picture_small.log 2>&1
