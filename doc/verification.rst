@@ -217,18 +217,38 @@ The testbench sees only the ports, so some rules are checked indirectly:
 Mutation check
 --------------
 
-The mutation check of sign-off was run on a copy of this revision with the
-``bench`` list of ``design.json``. It caught 27 of the 30 mutants drawn over
-all modules (the bar is 85%) and 17 of the 20 drawn in control logic (the
-bar is 70%). A first run, before the third occasion of ``passes`` existed,
-caught 25 of 30. Its survivors in the offset estimator's divisor and in the
-ranked list's insert test are caught by that occasion, and a survivor in the
-packet check is caught since the ``errors`` case changes the antenna on a
-single beat. The six survivors left are a valid flag and two clock-gate
-enable terms in the IFFT, the rotator's busy flag, the capture unit's
-clock-gate enable and the power unit's read-capture enable. By reading the
-RTL they seem to change only when registers are clocked, not what the ports
-show, but no proof was run.
+The mutation check of sign-off, run by ``make ci`` on a clean clone of
+commit 78e80ef (run CI-1 of the README), caught 28 of the 30 mutants drawn
+over all modules (the bar is 85%) and 18 of the 20 drawn in control logic
+(the bar is 70%). An earlier run caught 25 of 30. Its survivors in the
+offset estimator's divisor and in the ranked list's insert test are caught
+by the third occasion of ``passes``, and a survivor in the packet check is
+caught since the ``errors`` case changes the antenna on a single beat.
+
+Four survivors are left. Each was applied by hand to a copy of the RTL and
+run through all twelve runs with a copy of the testbench that hashes every
+output port on every clock edge. The hashes equal those of the unchanged
+RTL in every run, so none of the four changes what the ports show in
+functional operation. The reasons, from reading the RTL, are these.
+
+=====================================================  ================================================================
+Survivor                                               Why the ports do not change
+=====================================================  ================================================================
+``u_ifft.u_butterfly9.stage2_valid`` stuck at 0        It only holds the IFFT clock gate open for one edge after the
+                                                       flush block. Every register that edge would load is reloaded
+                                                       with its valid before it is read.
+``|twiddle_active`` stuck at 0 in the IFFT enable      A twiddle stage holds a sample only while a butterfly stage on
+                                                       each side of it does, so this term never opens the gate alone.
+``u_ifft.restart_unit`` stuck at 0                     The restart flags then hold until the next edge of the unit
+                                                       clock, which finds every restarted register idle. A pulse on
+                                                       ``scan_en`` in that window would show it, but the specification
+                                                       defines no functional result with ``scan_en`` high.
+``u_power.read_capture`` stuck at 1                    The stored word is captured every cycle instead of one. The
+                                                       capture that the write uses sees the same memory output,
+                                                       because the four lanes of a word arrive on consecutive cycles.
+=====================================================  ================================================================
+
+No proof was run for these four. They remain survivors of the check.
 
 Results
 -------

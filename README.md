@@ -73,11 +73,10 @@ Known weaknesses, found by reading and by the tests:
 * The own root slot is released only at the end of an occasion, so a
   reload of slot 2 cannot overlap the occasion that uses it (the `reload`
   run measures 76,125 cycles for an occasion that waits for it).
-* Four mutants survive the bench in CI-1: a butterfly valid flag stuck at
-  0, a term of the IFFT's clock-gate enable, the IFFT's restart flag stuck
-  at 0, and the power unit's read-capture flag stuck at 1. The mutant bars
-  are met, and no proof shows that these change nothing at the ports;
-  they still need better tests.
+* Four mutants survive the bench in CI-1, in IFFT clock-gate enables and
+  flags and in the power unit's read capture. Simulated with every output
+  hashed on every edge, none of them changes the ports (see
+  doc/verification.rst), but no proof was run.
 * Only 16 residual tones per antenna and 8 profile bins are read back
   through the register port in each occasion.
 
