@@ -34,3 +34,10 @@ did not recognise the placed netlist's port list. With that fixed, EQ-1
 to the RTL in 54 s. The same job on a copy of that netlist with one
 inverter turned into a buffer ended without a proof (exit 2), so the check
 fails on a faulty netlist.
+
+CI-2 is ``make ci`` on a clean clone of commit 7ed6a3a. All fourteen steps
+passed, the equivalence proof among them, and the stage-slack check failed
+as the listed miss, in 18.5 minutes::
+
+   ci: failed: none
+   14 passed, 0 failed, 1 listed misses

@@ -38,7 +38,7 @@ sign-off run are still to come.
 | Cells | about 50,000 planned | 91,294 synthesized, 94,119 placed (NPEAK = 2) | R12, CI-1 |
 | Canceller depth | read to write-back at most 12 cycles | 3 cycles, cycle-exact to the model | canceller unit test |
 | Neighbor suppression | 30 dB at every delay (specification) | at least 36.4 dB over 1/16-sample steps | model sweep |
-| Equivalence, placed netlist to RTL | proved | equivalent, scan held off, from reset | EQ-1 |
+| Equivalence, placed netlist to RTL | proved | equivalent, scan held off, from reset | EQ-1, CI-2 |
 | Hold at FF, IR drop, DRC, LVS, clock tree | sign-off | not run yet | |
 
 ## Status
@@ -84,7 +84,9 @@ Figures come from these runs. R11 and R12 are the trial placements of
 commits `0b5fc32` and `678f1f7` (see [runs/runs.rst](runs/runs.rst)). CI-1
 is a run of `make ci` on a clean clone of commit `78e80ef`, which passed
 every step but the equivalence rule (a script fault, fixed since) in 20
-minutes. EQ-1 is `make equivalence` on the placed netlist of R12.
+minutes. EQ-1 is `make equivalence` on the placed netlist of R12. CI-2 is
+`make ci` on a clean clone of commit `7ed6a3a`: 14 steps passed and the
+stage-slack check failed as a listed miss, in 18.5 minutes.
 
 The size. The first full synthesis at `NPEAK` = 2 gave 91,294 cells against
 the plan's 58,000 (design review DR-10). `NPEAK` = 3 adds about 12,700
