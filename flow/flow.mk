@@ -163,3 +163,22 @@ doc/images/placement.png: $(FLOW_DIR)/place/placed.odb
 	@echo "flow: small picture"
 	@env FLOW_DEF=$(abspath $(FLOW_PLACED_DEF)) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_RESOLUTION=0.25 \
 	  $(FLOW_OPENROAD) flow/picture.tcl > $(FLOW_DIR)/place/picture_small.log 2>&1
+
+# Clock tree, with setup and hold repair
+$(FLOW_DIR)/clock_tree.key: $(FLOW_DIR)/place.key FORCE | $(FLOW_DIR)/place/placed.odb
+	$(call flow_key,$< flow/clock_tree.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/clock_tree/clock_tree.odb: $(FLOW_DIR)/clock_tree.key
+	$(call flow_run,clock_tree,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/place/placed.odb) $(FLOW_LAYOUT) flow/clock_tree.tcl)
+
+# Global route
+$(FLOW_DIR)/global_route.key: $(FLOW_DIR)/clock_tree.key FORCE | $(FLOW_DIR)/clock_tree/clock_tree.odb
+	$(call flow_key,$< flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/global_route/global_route.odb: $(FLOW_DIR)/global_route.key
+	$(call flow_run,global_route,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/clock_tree/clock_tree.odb) $(FLOW_LAYOUT) flow/global_route.tcl)
+
+clock_tree: $(FLOW_DIR)/clock_tree/clock_tree.odb
+global_route: $(FLOW_DIR)/global_route/global_route.odb
+
+.PHONY: clock_tree global_route

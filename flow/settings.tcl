@@ -118,3 +118,48 @@ set place_target_slack -47
 set repair_setup_margin 0
 set repair_slew_margin 10
 set repair_cap_margin 10
+
+# Clock tree
+set clock_tree_threads 8
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+# The memories have one view, so the fast corner reads it too and the SDC derates it.
+foreach macro $macro_cells {
+  lappend fast_libs $lib_dir/$macro.lib
+}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+# The platform estimates clock wires at 51 ohm/um, and M5, where the trunks run, has 19.
+set clock_wire_layer M5
+set clock_max_skew 30
+set hold_margin 10
+
+# Open a checkpoint at the slow and fast corners
+proc open_corner_checkpoint {file} {
+  read_db $file
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_sdc $::env(FLOW_SDC)
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_thread_count $::clock_tree_threads
+}
+
+# Global route
+# M1 holds the rails and the cell pins, so signals route from M2 up, as in the platform.
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+set route_overflow_iterations 100

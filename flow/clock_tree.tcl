@@ -1,0 +1,62 @@
+# Clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+set out $::env(FLOW_OUT)
+file mkdir $out
+
+set ::clock_tree_built 0
+open_corner_checkpoint $::env(FLOW_IN)
+
+# Build the trees
+# The memories stay sinks of the tree builder. Taken off before the tree and hung on the
+# register tree after it, they cost 6,600 to 14,900 hold buffers against 4,700, because no
+# ungated leaf lies within 40 um of them and the long clock wires made them late.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Time with the tree
+# Sourcing the constraints again moves the port budgets onto the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_worst_slack -max > $out/tree_slack.txt
+report_worst_slack -min >> $out/tree_slack.txt
+puts "clock tree: before repair [read [open $out/tree_slack.txt]]"
+
+# Repair setup, then hold at the fast corner
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+
+# Legalize and check
+detailed_placement
+check_placement -verbose
+
+# Report the clocks and timing
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow > $out/skew.txt
+report_clock_skew -hold -corner fast >> $out/skew.txt
+report_clock_latency -corner slow > $out/latency.txt
+report_clock_latency -corner fast >> $out/latency.txt
+report_worst_slack -max > $out/slack.txt
+report_tns -max >> $out/slack.txt
+report_worst_slack -min >> $out/slack.txt
+report_tns -min >> $out/slack.txt
+report_design_area >> $out/slack.txt
+puts "hold buffers: $hold_buffers, cells from $cells_before to [llength [$block getInsts]]"
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} > $out/setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout capacitance slew} > $out/hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
+puts [read [open $out/skew.txt]]
+puts [read [open $out/slack.txt]]
+
+write_db $out/clock_tree.odb
+write_def $out/clock_tree.def
+write_verilog $out/$design.v
+puts "clock tree: wrote $out/clock_tree.odb"
