@@ -3,9 +3,9 @@ Runs
 
 Each run takes the RTL of the named commit through the flow with four or
 eight threads. WNS and TNS are setup figures at SS in the functional mode,
-from the place-and-route tool's timing on estimated wires. Hold, overflow
-and DRC come only after the clock tree and routing, which no run has reached
-yet. Area is the standard-cell area of the placed design.
+from the place-and-route tool's timing on estimated wires. Hold and
+overflow come from the clock tree and global route stages, which only R13
+has reached; no run has reached detailed routing, so no DRC count exists. Area is the standard-cell area of the placed design.
 
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 Run    Commit    Stage reached        WNS (ps)    TNS (ps)  Hold      Ovfl  DRC       Cells  Area (µm²)  Note
@@ -16,6 +16,7 @@ R9     8c2c8ee   floorplan (failed)   --          --        --        --    --  
 R10    4dcd8cb   placement            +29.2       0         not run   --    not run   94 k   15,726      7.5 µm mesh pitch; 2 registers over 24 sinks
 R11    0b5fc32   placement            +25.2       0         not run   --    not run   94 k   15,771      2 registers over 24 sinks
 R12    678f1f7   placement            +23.1       0         not run   --    not run   94 k   15,760      no register over 24 sinks
+R13    4c76ce7   global route         -169.0      -3,652    -17.4     6053  not run   106 k  --          clock tree +16.0 / +0.9 ps; see clock_tree
 CI-1   78e80ef   placement            +23.1       0         not run   --    not run   94 k   15,750      clean clone, same figures as R12
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
@@ -24,6 +25,7 @@ the runs that decided something.
 
 * `First full synthesis <first_synthesis.rst>`_ (R5)
 * `Trial placement <trial_placement.rst>`_ (R7 to R12)
+* `Clock tree and global route <clock_tree.rst>`_ (R13)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
 of R12 rebuilt from scratch: the same worst slack (+23.14 ps), die

@@ -39,7 +39,9 @@ sign-off run are still to come.
 | Canceller depth | read to write-back at most 12 cycles | 3 cycles, cycle-exact to the model | canceller unit test |
 | Neighbor suppression | 30 dB at every delay (specification) | at least 36.4 dB over 1/16-sample steps | model sweep |
 | Equivalence, placed netlist to RTL | proved | equivalent, scan held off, from reset | EQ-1, CI-2 |
-| Hold at FF, IR drop, DRC, LVS, clock tree | sign-off | not run yet | |
+| Hold at FF | no violation after routing | +0.9 ps after the clock tree, -17.4 ps after global route, estimated wires | R13 |
+| Global route overflow | none before detailed routing | 6,053 tracks on 5,457 edges | R13 |
+| IR drop, DRC, LVS, full sign-off | sign-off | not run yet | |
 
 ## Status
 
@@ -60,9 +62,12 @@ Open, each with its figure in `signoff/pending` or in the table above:
 
 * The stage-slack window (37 of 80 stage groups with more than 250 ps at
   placement).
-* Clock trees, routing, GDS, hand-off views and the full sign-off run in
-  both modes. The RTL is not frozen, so the outline still follows the
-  netlist.
+* Routing, GDS, hand-off views and the full sign-off run in both modes.
+  The first clock tree and global route (run R13) meet setup (+16 ps) and
+  hold (+0.9 ps) after the tree on estimated wires, but global route still
+  overflows on 5,457 edges and misses setup by 169 ps into the first two
+  residual banks; see [runs/clock_tree.rst](runs/clock_tree.rst).
+* The RTL is not frozen, so the outline still follows the netlist.
 
 Known weaknesses, found by reading and by the tests:
 
