@@ -32,3 +32,8 @@ xcheck:
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(BUILD)/tb/xcheck/run.log)" != "XCHECK PASS" ]; then \
 	  echo "xcheck: FAIL"; exit 1; \
 	fi
+
+# Scan shift runs of a gate-level netlist
+# Run the kit's cell models with their specify blocks off, whose paths and checks are all zero.
+SCAN_THREADS = 4
+SCAN_SIM_FLAGS = -nospecify --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --top scan_shift_tb --seed 1

@@ -16,8 +16,8 @@ SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_COPY_FANOUT ?= 0
 
-# The place-and-route tool runs one stage script and exits
-FLOW_LAYOUT = $(PLACE_ROUTE) -threads $(FLOW_THREADS) -exit
+# The place-and-route tool runs one stage script and exits, with its own commands in the hooks
+FLOW_LAYOUT = env FLOW_HOOKS=$(abspath tools/hooks.tcl) $(PLACE_ROUTE) -threads $(FLOW_THREADS) -exit
 
 # Tool versions for the run records
 flow-versions:

@@ -1,0 +1,10 @@
+# Place-and-route hooks
+
+# Repair timing on the extracted routes
+# The tool's own command repairs, routes again and extracts in rounds, and takes back a round
+# that made timing worse.
+proc flow_repair_routed {rules setup_margin hold_margin route_threads} {
+  set_thread_count $route_threads
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
