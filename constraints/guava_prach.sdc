@@ -32,10 +32,12 @@ set_clock_uncertainty -setup $cfg_setup_uncertainty [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # mode
+# The layout flow reads these constraints in mode "layout": the functional clocks with scan_en
+# free, so that the shift paths of the scan chains get hold repair along with the functional ones.
 if {$mode eq "shift"} {
   # Hold scan_en high, because the chains shift in this mode.
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode ne "layout"} {
   # Hold scan_en low, because functional paths alone are timed here.
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -107,6 +109,11 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 set_input_delay {*}$core_outside -max $other_budget $other_core_inputs
 set_input_delay {*}$core_outside -min 0 $other_core_inputs
+if {$mode eq "layout"} {
+  # scan_en is constant in the functional mode and changes only at the shift clock (10 ns), so
+  # the layout mode asks its buffer tree to settle within one functional period from the edge.
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+}
 set_input_delay {*}$cfg_outside -max $other_budget $cfg_reset_input
 set_input_delay {*}$cfg_outside -min 0 $cfg_reset_input
 set_output_delay {*}$core_outside -max $other_budget $scan_outputs

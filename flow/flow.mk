@@ -22,7 +22,7 @@ FLOW_SOURCES ?= $(FLOW_RTL) $(foreach unit,$(FLOW_MISSING),$(FLOW_STUBS)/guava_$
 
 FLOW_SETTINGS := flow/settings.tcl
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
-FLOW_STAGE = env FLOW_OUT=$(abspath $(@D)) FLOW_SDC=$(abspath $(FLOW_SDC)) SIGNOFF_MODE=func
+FLOW_STAGE = env FLOW_OUT=$(abspath $(@D)) FLOW_SDC=$(abspath $(FLOW_SDC)) SIGNOFF_MODE=layout
 FLOW_OPENROAD = env QT_QPA_PLATFORM=offscreen FLOW_SDC=$(abspath $(FLOW_SDC)) SIGNOFF_MODE=func \
   $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit
 
@@ -178,7 +178,31 @@ $(FLOW_DIR)/global_route.key: $(FLOW_DIR)/clock_tree.key FORCE | $(FLOW_DIR)/clo
 $(FLOW_DIR)/global_route/global_route.odb: $(FLOW_DIR)/global_route.key
 	$(call flow_run,global_route,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/clock_tree/clock_tree.odb) $(FLOW_LAYOUT) flow/global_route.tcl)
 
+# Detailed route
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/global_route.key FORCE | $(FLOW_DIR)/global_route/global_route.odb
+	$(call flow_key,$< flow/detail_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/route/routed.odb: $(FLOW_DIR)/route.key
+	$(call flow_run,detail_route,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/global_route/global_route.odb) $(FLOW_LAYOUT) flow/detail_route.tcl)
+
+# Timing repair on the routes
+$(FLOW_DIR)/route_repair.key: $(FLOW_DIR)/route.key FORCE | $(FLOW_DIR)/route/routed.odb
+	$(call flow_key,$< flow/route_repair.tcl tools/hooks.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/route_repair/repaired.odb: $(FLOW_DIR)/route_repair.key
+	$(call flow_run,route_repair,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/route/routed.odb) $(FLOW_LAYOUT) flow/route_repair.tcl)
+
+# Fill, final layout and netlist
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/route_repair.key FORCE | $(FLOW_DIR)/route_repair/repaired.odb
+	$(call flow_key,$< flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/final/$(FLOW_TOP).odb: $(FLOW_DIR)/final.key
+	$(call flow_run,finish,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/route_repair/repaired.odb) $(FLOW_LAYOUT) flow/finish.tcl)
+
 clock_tree: $(FLOW_DIR)/clock_tree/clock_tree.odb
 global_route: $(FLOW_DIR)/global_route/global_route.odb
+detail_route: $(FLOW_DIR)/route/routed.odb
+route_repair: $(FLOW_DIR)/route_repair/repaired.odb
+final: $(FLOW_DIR)/final/$(FLOW_TOP).odb
 
-.PHONY: clock_tree global_route
+.PHONY: clock_tree global_route detail_route route_repair final

@@ -6,8 +6,33 @@ file mkdir $out
 
 open_checkpoint $::env(FLOW_IN)
 
-# Place for timing, with the ports already on their edges
-global_placement -timing_driven -density $place_density
+# Thin out the band under the residual banks
+# The 1,060 signal pins of the four banks and their bank select lie here, and R13 and R14
+# overflowed in this band (80% of the overflow within 25 um below the banks). The blockages
+# hold for global placement only, since the taps in them are fixed and legalization refuses them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_height_placed [expr {[[$block getCoreArea] dy] / double($dbu)}]
+set band_top [expr {[[[$block findInst u_residual0.u_ram] getBBox] yMin] / double($dbu)}]
+set band_right [expr {[[[$block findInst u_residual3.u_ram] getBBox] xMax] / double($dbu) + $macro_channel}]
+set band [odb::dbBlockage_create $block [expr {round($core_margin * $dbu)}] \
+  [expr {round(($band_top - $residual_band_height) * $dbu)}] [expr {round($band_right * $dbu)}] \
+  [expr {round($band_top * $dbu)}]]
+$band setMaxDensity $residual_band_max_density
+
+# Thin out the strip along the pins of u_residual3, which face the bay
+set strip_left [expr {[[[$block findInst u_residual3.u_ram] getBBox] xMax] / double($dbu)}]
+set strip [odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] \
+  [expr {round($band_top * $dbu)}] [expr {round(($strip_left + $residual_strip_width) * $dbu)}] \
+  [expr {round(($core_margin + $core_height_placed) * $dbu)}]]
+$strip setMaxDensity $residual_band_max_density
+
+# Place for timing and for room to route, with the ports already on their edges
+# R13 overflowed in a few dense spots of the canceller and bank select, so the placer also
+# swells cells where its trial routes are crowded.
+global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $band
+odb::dbBlockage_destroy $strip
 
 estimate_parasitics -placement
 report_worst_slack -max

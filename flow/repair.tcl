@@ -8,11 +8,8 @@ open_checkpoint $::env(FLOW_IN)
 estimate_parasitics -placement
 
 # Buffer the long nets, scan enable among them
-# The functional constraints hold scan_en at 0, and the repair leaves a constant net unbuffered,
-# so the case is lifted for this step to give scan_en its tree.
-unset_case_analysis [get_ports $scan_enable_port]
+# The layout constraints leave scan_en free, so its net gets a buffer tree here.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Legalize, then repair setup in the functional mode on the legal wires
 # Repair on the global placement lost its gains when legalization moved cells by tens of um.

@@ -4,6 +4,11 @@ set design guava_prach
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set threads 4
 
+# Tool hooks, where the make include names a file of them
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -53,13 +58,14 @@ set site_width 0.054
 
 # Floorplan: macros along the north edge, west to east
 # Each entry is instance, orientation and the gap in um to its west neighbour.
-# R0 has the pins on the west side and MY on the east side.
+# R0 has the pins on the west side and MY on the east side. u_residual3 faces the bay, since
+# with its pins to the west its wires to the bay crossed it on M6 and overflowed there (R16).
 set macro_channel 10.0
 set macro_row {
   u_residual0.u_ram       MY 0
   u_residual1.u_ram       R0 channel
   u_residual2.u_ram       MY 0
-  u_residual3.u_ram       R0 channel
+  u_residual3.u_ram       MY channel
   u_roots.u_ram           MY bay
   u_ifft.u_delay512.u_ram R0 channel
   u_ifft.u_delay256.u_ram MY 0
@@ -70,6 +76,9 @@ set macro_row {
 set macro_halo 1.0
 set channel_max_density 50
 set bay_min_width 14.0
+set residual_band_height 25.0
+set residual_band_max_density 35
+set residual_strip_width 12.0
 
 # Floorplan: pins by edge
 set pin_layer_horizontal M4
@@ -161,5 +170,19 @@ proc open_corner_checkpoint {file} {
 
 # Global route
 # M1 holds the rails and the cell pins, so signals route from M2 up, as in the platform.
-set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+# M2 and M3 also carry the rails' vias and pin access. With 0.5 and 0.3 kept back there, R16
+# overflowed by at most three tracks an edge, all with free tracks, so they keep the platform's 0.25.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
 set route_overflow_iterations 100
+# Setup slack kept in hand at global route, for the detailed routes to come
+set route_setup_margin 10
+
+# Detailed route
+set route_threads 8
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Repair on the routes
+set route_setup_margin_final 5
+set hold_margin_final 5
