@@ -100,6 +100,12 @@ set mesh_width 1.6
 set mesh_pitch 7.5
 set mesh_offset 2.5
 set mesh_cut_pitch 0.114
+# M8 straps lie on every third rail of their net (1.62 um), VSS on the row edges and VDD one row
+# up, 0.36 um wide so that 0.05 um stays to the other net's stack pads on the rails beside them.
+set strap_width 0.36
+set strap_pitch 1.62
+set strap_offset 0.0
+set strap_spacing 0.45
 set stack_cut_pitch 0.078
 
 # Routing layers
