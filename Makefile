@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/bench.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tests/scan/scan.mk
 
 RTL_FILES = $(shell $(PYTHON) scripts/filelist.py files)
 MACRO_MODELS = $(wildcard rtl/models/*.v)

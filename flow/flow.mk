@@ -206,3 +206,6 @@ route_repair: $(FLOW_DIR)/route_repair/repaired.odb
 final: $(FLOW_DIR)/final/$(FLOW_TOP).odb
 
 .PHONY: clock_tree global_route detail_route route_repair final
+
+# GDS and hand-off views
+include flow/handoff.mk
