@@ -209,3 +209,30 @@ final: $(FLOW_DIR)/final/$(FLOW_TOP).odb
 
 # GDS and hand-off views
 include flow/handoff.mk
+
+# The specification's targets on the routed design, on the slow corner's parasitics
+# Repair and hold buffers may take the core to 62% after routing.
+FLOW_FINAL_UTILIZATION ?= 0.555 0.62
+FLOW_CLOCK_CORNERS := slow typical fast
+
+define flow_clock_report
+	@echo "flow: check clock_report at $(1)"
+	@FLOW_DEF=$(abspath $(FLOW_FINAL_DEF)) FLOW_CORNER=$(1) FLOW_SPEF=$(abspath $(2)) \
+	  FLOW_REPORT=$(abspath $(FLOW_DIR)/final/clock_$(1).txt) $(FLOW_OPENROAD) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/final/clock_report_$(1).log 2>&1 || echo clock_report_$(1) >> $(FLOW_DIR)/final/failed_checks.txt
+	@grep -E "^ +FAIL|^[a-z][a-z ]*: " $(FLOW_DIR)/final/clock_report_$(1).log || tail -n 5 $(FLOW_DIR)/final/clock_report_$(1).log
+endef
+
+flow-final-checks: $(FLOW_HANDOFF_SPEF)
+	@rm -f $(FLOW_DIR)/final/failed_checks.txt
+	$(call flow_check,utilization,$(FLOW_FINAL_DEF),FLOW_UTILIZATION="$(FLOW_FINAL_UTILIZATION)")
+	$(call flow_check,slvt_share,$(FLOW_FINAL_DEF))
+	$(call flow_check,register_fanout,$(FLOW_FINAL_DEF))
+	$(call flow_check,stage_slack,$(FLOW_FINAL_DEF),FLOW_SPEF=$(abspath $(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef) FLOW_REPORT=$(abspath $(FLOW_DIR)/final/stage_slack.txt))
+	$(call flow_clock_report,slow,$(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef)
+	$(call flow_clock_report,typical,$(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef)
+	$(call flow_clock_report,fast,$(FLOW_HANDOFF)/$(FLOW_TOP)_fast.spef)
+	@if [ -s $(FLOW_DIR)/final/failed_checks.txt ]; then \
+	  echo "flow: failed $$(tr '\n' ' ' < $(FLOW_DIR)/final/failed_checks.txt)"; exit 1; fi
+
+.PHONY: flow-final-checks

@@ -99,7 +99,6 @@ set mesh_width 1.6
 # two-port macro (8.36 um wide) can fall into.
 set mesh_pitch 7.5
 set mesh_offset 2.5
-set mesh_cut_pitch 0.114
 # M8 straps lie on every third rail of their net (1.62 um), VSS on the row edges and VDD one row
 # up, 0.36 um wide so that 0.05 um stays to the other net's stack pads on the rails beside them.
 set strap_width 0.36
@@ -187,7 +186,11 @@ set route_setup_margin 10
 set route_threads 8
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill takes each gap's threshold voltage from its neighbours, so every flavour is offered.
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # Repair on the routes
 set route_setup_margin_final 5

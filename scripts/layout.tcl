@@ -18,14 +18,24 @@ proc read_layout {} {
   return [ord::get_db_block]
 }
 
-# Read the libraries and constraints, and estimate the wires from the placement
-proc read_timing {} {
-  foreach lib $::slow_libs {
+# Read the libraries and constraints, with the routed parasitics or wires estimated from the placement
+proc read_timing {{libs {}}} {
+  if {$libs eq ""} {
+    set libs $::slow_libs
+  }
+  foreach lib $libs {
     read_liberty $lib
   }
-  read_sdc $::env(FLOW_SDC)
-  source $::platform_dir/setRC.tcl
-  estimate_parasitics -placement
+  if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(FLOW_SPEF)
+  } else {
+    read_sdc $::env(FLOW_SDC)
+    source $::platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
 }
 
 proc microns {block value} {
@@ -51,6 +61,8 @@ proc layout_areas {block} {
     set area [inst_area $block $inst]
     if {[[$inst getMaster] isBlock]} {
       dict set result macros [expr {[dict get $result macros] + $area}]
+    } elseif {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match FILLER* [[$inst getMaster] getName]]} {
+      continue
     } elseif {[is_tap $inst]} {
       dict set result taps [expr {[dict get $result taps] + $area}]
     } else {
