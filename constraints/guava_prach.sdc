@@ -122,14 +122,16 @@ set_output_delay {*}$core_outside -min 0 $scan_outputs
 # crossings between the register and core clocks
 # The bridge's request and return toggles pass through two-flop synchronizers, and its held
 # address, data, read data and error are stable while the toggles settle, so one core period
-# bounds every path between the clocks and hold is not checked across them.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# bounds every path between the clocks and hold is not checked across them. In the shift mode
+# the bound is the shift period, since chains that end on cfg_clk flops reach scan outputs that
+# are timed on core_clk.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # resets
 # Both resets assert asynchronously and release through two-flop reset synchronizers in each
 # clock domain, so their paths are bounded to one core period without a hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -7,6 +7,9 @@ file mkdir $out
 open_checkpoint $::env(FLOW_IN)
 estimate_parasitics -placement
 
+# Put a buffer on every port
+buffer_ports -inputs -outputs
+
 # Buffer the long nets, scan enable among them
 # The layout constraints leave scan_en free, so its net gets a buffer tree here.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
