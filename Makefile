@@ -40,3 +40,16 @@ ci:
 	scripts/ci.sh
 
 .PHONY: ci
+
+# Rebuild the design to GDS and its views, run the project's own checks, then sign-off
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	@$(MAKE) --no-print-directory final gds handoff
+	@status=0; \
+	$(MAKE) --no-print-directory flow-final-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken || status=1; \
+	$(SIGNOFF) run signoff/$(FLOW_TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+.PHONY: signoff

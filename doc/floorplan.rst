@@ -56,8 +56,10 @@ Macro row
 Every macro stands flush with the north edge of the core, so that no thin
 strip of rows is left above it. Rows shorter than 14 µm beside a macro would
 get no tap. The fakeram and fakeregfile pins are all on one side, on M4. In
-R0 they face west and in MY they face east, so each pair of macros faces one
-10 µm pin channel and the backs of neighbouring pairs abut.
+R0 they face west and in MY they face east, so most pairs of macros face one
+10 µm pin channel and the backs of neighbouring pairs abut. ``u_residual3``
+faces east, into the bay, because its loads lie there. Facing west, its
+wires crossed the macro on M6 and overflowed there (run R16).
 
 =========================  ==================  ===============  ======  ===========================
 Instance                   Macro               Size (µm)        Orient  West of it
@@ -65,7 +67,7 @@ Instance                   Macro               Size (µm)        Orient  West of
 ``u_residual0``            fakeram_256x128     16.72 × 84.0     MY      core edge
 ``u_residual1``            fakeram_256x128     16.72 × 84.0     R0      10 µm pin channel
 ``u_residual2``            fakeram_256x128     16.72 × 84.0     MY      abuts ``u_residual1``
-``u_residual3``            fakeram_256x128     16.72 × 84.0     R0      10 µm pin channel
+``u_residual3``            fakeram_256x128     16.72 × 84.0     MY      10 µm channel
 ``u_roots``                fakeram_256x128     16.72 × 84.0     MY      bay
 ``u_ifft.u_delay512``      fakeram_256x64      16.72 × 42.0     R0      10 µm pin channel
 ``u_ifft.u_delay256``      fakeregfile_128x64  8.36 × 33.6      MY      abuts ``u_delay512``
@@ -140,6 +142,29 @@ had them under ``u_profile``. The worst paths of the trial stay inside their
 units (see `Timing at placement`_), so no region constraint has been added
 for this.
 
+Room for routes
+---------------
+
+The 1,060 signal pins of the residual banks meet the bank select and the
+canceller in the top 25 µm of the band, and the first global routes
+overflowed there. Global placement therefore holds two areas to 35% cell
+density, and lets legalization and the later repairs fill them as they
+need.
+
+=============================================  ===================================  ======
+Area                                           Extent                               Density
+=============================================  ===================================  ======
+Band under the residual banks                  core edge to 10 µm east of
+                                               ``u_residual3``, 25 µm below
+                                               the banks                            35%
+Strip along the pins of ``u_residual3``        12 µm east of it, up to the core
+                                               top                                  35%
+=============================================  ===================================  ======
+
+Global placement also swells cells where its trial routes are crowded.
+Global routing keeps 25% of each track back on M2 to M5 and 20% on M6 and
+M7 for the detailed router.
+
 Pins
 ----
 
@@ -170,13 +195,19 @@ Part              Layer  Width µm   Pitch                            Joined to
 ================  =====  =========  ===============================  ======================================
 Rails             M1     0.018      every row edge                   M2 rails
 Rails             M2     0.018      every row edge                   M9 straps, by stacks through M3 to M8
-Vertical straps   M9     1.6        7.5 µm, VSS at 4.66, VDD 8.41    M8 straps
-Horizontal        M8     1.6        7.5 µm, VSS at 4.66, VDD 8.41    M9 straps
+Vertical straps   M9     1.6        7.5 µm, VSS at 4.66, VDD 8.41    M2 rails, by the stacks
+Horizontal        M8     0.36       1.62 µm, on a rail of its net    M9 straps, by the rails' stacks
 Macro pins        M4                macro's own                      M9 straps above, by stacks
 ================  =====  =========  ===============================  ======================================
 
 The pitch is under 9.8 µm, so that no two-port macro (8.36 µm wide) can lie
-between two straps of one net and miss its supply. The M9 straps run over
+between two straps of one net and miss its supply. Each M8 strap is centred
+on every third rail of its own net, VSS on the row edges and VDD one row up,
+and is 0.36 µm wide, which leaves 0.05 µm to the stack pads of the other
+net's rails beside it. Wider M8 straps covered rails of both nets, so the
+other net's stacks to M9 shorted to them (runs R13 to R18). The stacks of
+the rails under a strap join it to M9, and the M8 straps take no vias of
+their own, which would double those stacks' V8 cuts (R19). The M9 straps run over
 the macros and join their M4 supply pins. The M8
 straps stop at the macros. The stacks into the rails and the macros use a
 cut pitch of 0.078 µm, so that the V6 cuts keep their spacing, and the
@@ -202,9 +233,9 @@ strap. The pitch follows from the block's power density.
   specification's 3% for each rail. The other half is left for the grid
   above the block.
 
-You feed each rail at the crossings of its own M9 and M8 straps, on a 30 µm
-grid, with the VSS points 11.25 µm from the VDD points in both directions,
-so that each lies on a strap crossing of its own net.
+You feed each rail on its own M9 straps, on a 30 µm grid, with the VSS
+points 11.25 µm from the VDD points in both directions, so that each lies on
+a strap of its own net.
 
 =====  ======================  ======================  ======  =============
 Rail   x (µm)                  y (µm)                  Layer   Points, trial

@@ -155,11 +155,12 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
 # In the rails' grid, M8 runs parallel to the M2 rails, so the grid builder takes every row for
 # an unconnected channel and stops. Each strap lies centred on a rail of its own net and is
 # narrow enough that the other net's stacks from the rails to M9 pass beside it; 1.6 um straps
-# covered six rails and shorted the stacks of the other net.
+# covered six rails and shorted the stacks of the other net. The straps join M9 through the
+# stacks of the rails under them, so the mesh grid takes no vias of its own, which doubled
+# those stacks' V8 cuts (R19).
 define_pdn_grid -name mesh -voltage_domains Core
 add_pdn_stripe -grid mesh -layer M8 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing $strap_spacing -extend_to_boundary
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # Join the macros' M4 supply pins to the M9 straps above them
 # The macro grids take no halo: with one, a strap at the joint of two abutting macros lost its

@@ -236,3 +236,22 @@ flow-final-checks: $(FLOW_HANDOFF_SPEF)
 	  echo "flow: failed $$(tr '\n' ' ' < $(FLOW_DIR)/final/failed_checks.txt)"; exit 1; fi
 
 .PHONY: flow-final-checks
+
+# Pictures of the routed layout and of the global route's overflow for the README
+FLOW_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,\
+  --lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+doc/images/layout.png: $(FLOW_FINAL_DEF)
+	@mkdir -p $(@D)
+	@echo "flow: layout picture"
+	@env FLOW_DEF=$(abspath $(FLOW_FINAL_DEF)) FLOW_PICTURE=$(abspath $@) FLOW_PICTURE_RESOLUTION=0.25 \
+	  $(FLOW_OPENROAD) flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final/picture.log; exit 1; }
+
+doc/images/congestion.png: $(FLOW_FINAL_DEF) $(FLOW_DIR)/global_route/global_route.odb scripts/congestion_map.py
+	@mkdir -p $(@D)
+	@python3 scripts/congestion_map.py --def $(FLOW_FINAL_DEF) $(FLOW_MACRO_LEFS) \
+	  --congestion $(FLOW_DIR)/global_route/congestion.rpt --out $@
+
+pictures: doc/images/layout.png doc/images/congestion.png
+
+.PHONY: pictures

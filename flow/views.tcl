@@ -24,11 +24,10 @@ puts "views: $view[expr {$corner eq {} ? {} : " at $corner"}] from $::env(FLOW_I
 # Time with the tree as built
 set ::clock_tree_built 1
 
-# The SDC without its driving cells. write_timing_model counts the clock port's driving cell into
-# every arc, and neither set_input_transition nor set_drive takes a driving cell off a port once it
-# is set (STA-9740, "a driving cell holds the port"), so set_driving_cell is left out while the SDC
-# is read and put back after. The SDC file itself is not changed. (On the unrouted test database
-# OpenROAD's model moved by -30 to +40 ps with the driving cells; laypnr's did not move.)
+# Read the SDC without its driving cells
+# A timing model counts the clock port's driving cell into every arc, and a driving cell once set
+# can't be taken off a port, so set_driving_cell is skipped while the SDC is read. The file itself
+# stays as it is.
 proc read_sdc_without_drivers {file} {
   rename ::set_driving_cell ::views_set_driving_cell
   set ::views_drivers_skipped 0

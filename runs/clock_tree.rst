@@ -43,11 +43,7 @@ cfg_clk    SS      159.6 to 186.4      26.8 ps   ``u_bridge.host_read_data[7]``
 cfg_clk    FF      92.5 to 108.6       16.1 ps   ``u_bridge.host_read_data[7]``
 =========  ======  ==================  ========  ======================================
 
-The tree builder's own summary, before repair::
-
-   [INFO CTS-0901]  Latency 299.6 - 382.1 ps, skew 82.5 ps, largest slew at a register 184.6 ps, wire 35006 um
-   [INFO CTS-0901]  Latency 175.1 - 177.6 ps, skew 2.5 ps, largest slew at a register 27.4 ps, wire 498 um
-   [WARNING CTS-0927] core_clk reaches a clock gate or divider 291.4 ps before its last register.
+The tree builder's own summary before repair is quoted in the tools' log excerpts (``tools/log_excerpts.rst``).
 
 The setup skew that ``report_clock_skew`` gives for ``core_clk`` (291.1 ps)
 is measured against the clock pin of ``u_ifft.u_unit_gate``, a clock gate
@@ -97,10 +93,7 @@ M7     0.20        558,567       143,962  309
 =====  ==========  ============  =======  ========
 
 The route ended with overflow. The router stopped after 23 of the 100 extra
-iterations that were allowed::
-
-   [INFO GRT-9010] 5457 gcell edges exceed the adjusted capacity by 6053 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (70.7, 79.8) (73.0, 82.1) um: 119% of what detailed routing can fill; 0.5% of the die is above 100%.
+iterations that were allowed. Its last lines are quoted in ``tools/log_excerpts.rst``.
 
 Timing on the global routes falls well short of the placement estimate.
 

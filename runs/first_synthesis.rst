@@ -11,10 +11,7 @@ sine table was one module with all thirty bit columns. Every one of the
 thirty copies of the table in each cosine and sine unit therefore kept all
 thirty columns, although its caller read one.
 
-::
-
-   guava_sincos_table        114.263 um2     (one full table, 1,196 cells)
-   guava_sincos__68b39109    142.140 um2
+The areas that synthesis reported for the tables are quoted in ``tools/log_excerpts.rst``.
 
 The table generator now writes one bit column a module, selected by a
 parameter. Three related changes followed from the same run: the twiddle

@@ -2,10 +2,13 @@ Runs
 ====
 
 Each run takes the RTL of the named commit through the flow with four or
-eight threads. WNS and TNS are setup figures at SS in the functional mode,
-from the place-and-route tool's timing on estimated wires. Hold and
-overflow come from the clock tree and global route stages, which only R13
-has reached; no run has reached detailed routing, so no DRC count exists. Area is the standard-cell area of the placed design.
+eight threads. Up to R13, WNS and TNS are setup figures at SS in the
+functional mode, from the place-and-route tool's timing on estimated wires,
+and hold is the worst at FF. From R14 on they are taken on the global routes
+after their repair, in the layout mode (scan enable free), and R21 and R22
+also have sign-off's figures in their notes. Overflow is in tracks over the
+adjusted capacity at global route, and DRC is the detailed router's count
+of markers. Area is the standard-cell area of the placed or routed design.
 
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 Run    Commit    Stage reached        WNS (ps)    TNS (ps)  Hold      Ovfl  DRC       Cells  Area (µm²)  Note
@@ -18,6 +21,15 @@ R11    0b5fc32   placement            +25.2       0         not run   --    not 
 R12    678f1f7   placement            +23.1       0         not run   --    not run   94 k   15,760      no register over 24 sinks
 R13    4c76ce7   global route         -169.0      -3,652    -17.4     6053  not run   106 k  --          clock tree +16.0 / +0.9 ps; see clock_tree
 CI-1   78e80ef   placement            +23.1       0         not run   --    not run   94 k   15,750      clean clone, same figures as R12
+R14    678f1f7   global route         +17.5       0         +7.8      7614  not run   113 k  --          scan enable free, repair on global routes
+R15    678f1f7   global route (fail)  --          --        --        --    --        --     --          20 µm residual channels, GRT-0116
+R16    678f1f7   global route         +18.7       0         -3.1      5913  not run   112 k  --          band under the residual banks
+R17    678f1f7   global route         +23.6       0         +9.4      2425  not run   112 k  --          u_residual3 faces the bay
+R18    678f1f7   global route         +19.7       0         +9.9      1251  not run   114 k  --          strip along u_residual3, M2/M3 at 0.25
+R19    678f1f7   detailed route       +18.2       0         +10.0     976   142,856   113 k  --          narrow M8 straps; V8 double cuts
+R20    678f1f7   fill (failed)        +19.7       0         +9.9      1251  0         114 k  --          no RVT fill cell offered
+R21    678f1f7   GDS                  +19.7       0         +9.9      1251  0         114 k  17,134      sign-off func +116.5 ps setup, +9.8 ps hold
+R22    678f1f7   GDS                  +18.7       0         +10.0     1092  0         112 k  --          shift-mode bounds, port buffers; see signoff
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed. The records below explain
@@ -26,6 +38,7 @@ the runs that decided something.
 * `First full synthesis <first_synthesis.rst>`_ (R5)
 * `Trial placement <trial_placement.rst>`_ (R7 to R12)
 * `Clock tree and global route <clock_tree.rst>`_ (R13)
+* `Routing <routing.rst>`_ (R14 to R21)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
 of R12 rebuilt from scratch: the same worst slack (+23.14 ps), die

@@ -38,11 +38,8 @@ The causes and fixes, in order:
 
 R9 failed at the floorplan. With the larger die of the new netlist, the VSS
 pin of ``u_ifft.u_delay128`` fell between two VSS straps of the 10 µm M9
-mesh, and the floorplan stopped on the unconnected supply::
-
-   [WARNING PSM-9098] Cut off from the main part of net VSS: 1 part(s) with
-   0 cell and 1 block pins (first u_ifft.u_delay128.u_ram/VSS).
-   [ERROR PSM-0069] Check connectivity failed on VSS.
+mesh, and the floorplan stopped on the unconnected supply (the messages are
+quoted in ``tools/log_excerpts.rst``).
 
 At a 7.5 µm pitch no 8.36 µm macro can fall between two straps of one net.
 

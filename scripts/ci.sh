@@ -69,6 +69,11 @@ step early make flow-early
 # equivalence of the placed netlist with the RTL
 step equivalence make equivalence
 
+# scan shift through the eight chains of the placed netlist, and its check on a broken chain
+scan_netlist=$build/flow/place/guava_prach.v
+step scan_shift make scan-shift SCAN_NETLIST=$scan_netlist
+step scan_shift_broken make scan-shift-broken SCAN_NETLIST=$scan_netlist
+
 # the specification's targets on the placed design
 for check in utilization region_density slvt_share register_fanout unit_slack stage_slack; do
   step "$check" make "flow-check-$check"
