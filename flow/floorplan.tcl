@@ -155,12 +155,11 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
 # In the rails' grid, M8 runs parallel to the M2 rails, so the grid builder takes every row for
 # an unconnected channel and stops. Each strap lies centred on a rail of its own net and is
 # narrow enough that the other net's stacks from the rails to M9 pass beside it; 1.6 um straps
-# covered six rails and shorted the stacks of the other net. The straps join M9 through the
-# stacks of the rails under them, so the mesh grid takes no vias of its own, which doubled
-# those stacks' V8 cuts (R19).
+# covered six rails and shorted the stacks of the other net.
 define_pdn_grid -name mesh -voltage_domains Core
 add_pdn_stripe -grid mesh -layer M8 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing $strap_spacing -extend_to_boundary
+add_pdn_connect -grid mesh -layers {M8 M9}
 
 # Join the macros' M4 supply pins to the M9 straps above them
 # The macro grids take no halo: with one, a strap at the joint of two abutting macros lost its
@@ -169,6 +168,55 @@ define_pdn_grid -name macros -voltage_domains Core -macro -default -halo 0
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch
 file delete $out/failed_vias.txt
 pdngen -failed_via_report $out/failed_vias.txt
+
+# Take out the mesh's own vias to M9
+# The stacks of the rails under each strap already join it to M9, and the mesh's vias on the
+# same spots doubled their V8 cuts (R19). The grid builder drops straps without vias as
+# floating, so these vias are taken out after it.
+set strap_height [expr {round($strap_width * $dbu)}]
+foreach net_name {VDD VSS} {
+  set stacks {}
+  set mesh_vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      foreach via_box [$box getViaBoxes] {
+        if {[[$via_box getTechLayer] getName] ne "M8"} {
+          continue
+        }
+        if {[$via_box getDY] == $strap_height} {
+          lappend mesh_vias $box
+        } else {
+          dict lappend stacks [expr {[$box xMin] / 1000}] $box
+        }
+        break
+      }
+    }
+  }
+  set removed 0
+  foreach box $mesh_vias {
+    set covered 0
+    foreach key [list [expr {[$box xMin] / 1000 - 1}] [expr {[$box xMin] / 1000}] [expr {[$box xMin] / 1000 + 1}]] {
+      foreach stack [expr {[dict exists $stacks $key] ? [dict get $stacks $key] : {}}] {
+        if {[$stack xMin] < [$box xMax] && [$stack xMax] > [$box xMin] \
+            && [$stack yMin] < [$box yMax] && [$stack yMax] > [$box yMin]} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        break
+      }
+    }
+    if {$covered} {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  puts "floorplan: $net_name, $removed of [llength $mesh_vias] mesh vias to M9 taken out over the rails' stacks"
+}
 
 # Stop on a supply net that the grid leaves unconnected
 check_power_grid -net VDD -floorplanning
