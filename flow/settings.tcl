@@ -48,9 +48,10 @@ proc open_checkpoint {file} {
 
 # Floorplan: outline
 # The core is sized from the netlist until the RTL is frozen, then fixed here as rows and sites.
+# The RTL was frozen at commit 678f1f7, whose netlist gave these at 56%.
 set core_utilization 0.56
 set core_aspect 1.6
-set core_rows_sites {}
+set core_rows_sites {616 4913}
 set core_margin 2.16
 set site asap7sc7p5t
 set row_height 0.27
