@@ -149,7 +149,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
 # Add the M8 straps as a grid of their own
 # In the rails' grid, M8 runs parallel to the M2 rails, so the grid builder takes every row for
@@ -165,7 +165,7 @@ add_pdn_connect -grid mesh -layers {M8 M9}
 # The macro grids take no halo: with one, a strap at the joint of two abutting macros lost its
 # stacks to the neighbour's halo, and that macro's supply stayed open.
 define_pdn_grid -name macros -voltage_domains Core -macro -default -halo 0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 file delete $out/failed_vias.txt
 pdngen -failed_via_report $out/failed_vias.txt
 

@@ -107,6 +107,9 @@ set strap_pitch 1.62
 set strap_offset 0.0
 set strap_spacing 0.45
 set stack_cut_pitch 0.078
+# The stacks' pads on M7 may be 0.64 um wide at most (rule M7.W.2), and 8 cuts at 0.078 um
+# make 0.60 um; full-width stacks under the 1.6 um straps broke it 4,870 times (S4).
+set stack_columns 8
 
 # Routing layers
 set signal_layers M2-M7
