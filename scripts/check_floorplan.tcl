@@ -218,7 +218,7 @@ proc scan_next {net} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
       lappend found [list inst $inst]
-    } elseif {[regexp {^(BUF|INV|HB[0-9])} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB[0-9])} $master]} {
       set out [$inst findITerm Y]
       foreach bterm [[$out getNet] getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
@@ -310,7 +310,7 @@ proc tree_sinks {net depth} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB[0-9])} [[$inst getMaster] getName]] && $depth < 32} {
+    if {[regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]] && $depth < 32} {
       lassign [tree_sinks [[$inst findITerm Y] getNet] [expr {$depth + 1}]] more wide
       incr sinks $more
       set widest [expr {max($widest, $wide)}]

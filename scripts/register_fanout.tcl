@@ -10,7 +10,7 @@ proc is_register {master} {
 }
 
 proc is_repeater {master} {
-  regexp {^(BUF|INV|HB[0-9])} [$master getName]
+  regexp {^(BUF|INV|CKINV|HB[0-9])} [$master getName]
 }
 
 # Count the sinks of a net, looking through buffers and inverters
