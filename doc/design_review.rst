@@ -39,7 +39,8 @@ runs named in the README.
      - The project's own models of all four macro types overwrite and read
        one cycle after the enable.
      - Every bench run overwrites residual, profile and delay-line words;
-       gate simulation names the own models.
+       gate simulation names the own models. Sign-off's gate simulation
+       passed 24 of 24 items on both netlists (S4).
    * - DR-4
      - Ncs = 13: one preamble peaks near a window edge and also reports
        the next window.
@@ -77,7 +78,9 @@ runs named in the README.
      - Address, write flag and data are captured in register-clock flops,
        and read data and error are loaded into register-clock flops before
        the acknowledge.
-     - Early sign-off run on sdc, constrained and exceptions in both modes.
+     - Early sign-off run on sdc, constrained and exceptions in both modes;
+       sign-off's timing of the routed layout passed 42 of 42 items in both
+       modes at every corner (S4).
    * - DR-9
      - A reset with five records queued under backpressure leaves the FIFO
        clock gate closed, and stale records leave after reset.
@@ -91,25 +94,30 @@ runs named in the README.
      - Medium
      - The estimate is 58,000 at NPEAK = 2; the first synthesis reports
        cells by unit and sets NPEAK.
-     - First synthesis, in the README.
+     - First synthesis, in the README: 91,294 cells synthesized and 106,593
+       after routing (R24), fill and taps aside.
    * - DR-11
      - A 900 ps stage has -74 ps of slack once uncertainty, scan setup and
        derates are taken off the 941 ps period.
      - Medium
      - Stage targets are set as slack: about 600 to 780 ps of logic between
        flops, 650 ps or less into a macro.
-     - Stage-slack script at placement.
+     - Stage-slack script at placement and after routing: none below 0,
+       31 of 80 stage groups above 250 ps (R24), a listed miss.
    * - DR-12
      - The band under the four residual banks would be 78% full.
      - Medium
      - The rotator moves east, and no region is planned above 60% density.
-     - Density-by-region script and the congestion map at placement.
+     - Density-by-region script and the congestion map at placement; the
+       band was then thinned to 35% for global placement, and global route
+       ended 1,092 tracks over its adjusted capacity (R24).
    * - DR-13
      - A synchronous reset on every flop costs about 8,000 cells and 30 ps
        a stage.
      - Medium
      - Only control, valid, counter and pointer flops take the reset.
-     - Gate simulation from random starts; lost-reset mutants.
+     - Gate simulation from random starts, which sign-off passed on both
+       netlists (S4); lost-reset mutants.
    * - R2-1
      - Ncs = 13: a preamble with zero delay peaks at bin 47.6 and makes
        bin 47 the largest of the window before, which then fails the

@@ -206,13 +206,18 @@ on every third rail of its own net, VSS on the row edges and VDD one row up,
 and is 0.36 µm wide, which leaves 0.05 µm to the stack pads of the other
 net's rails beside it. Wider M8 straps covered rails of both nets, so the
 other net's stacks to M9 shorted to them (runs R13 to R18). The stacks of
-the rails under a strap join it to M9, and the M8 straps take no vias of
-their own, which would double those stacks' V8 cuts (R19). The M9 straps run over
-the macros and join their M4 supply pins. The M8
+the rails under a strap join it to M9. The floorplan takes out the M8
+straps' own vias to M9 wherever they lie over such a stack, since both
+together doubled the stack's V8 cuts (R19). Each stack has eight cuts a
+row, so that its pads on M3 to M8 are 0.58 µm wide: M7 allows no wider
+horizontal shape than 0.64 µm, and the full-width pads also took the
+routing tracks at every crossing of a rail and an M9 strap (R26).
+
+The M9 straps run over the macros and join their M4 supply pins. The M8
 straps stop at the macros. The stacks into the rails and the macros use a
-cut pitch of 0.078 µm, so that the V6 cuts keep their spacing, and the
-M8-to-M9 vias use 0.114 µm. The floorplan stops unless every shape of VDD
-and VSS, rails, straps and macro pins, is joined to the rest of its net.
+cut pitch of 0.078 µm, so that the V6 cuts keep their spacing. The
+floorplan stops unless every shape of VDD and VSS, rails, straps and macro
+pins, is joined to the rest of its net.
 
 Feed points for static IR drop
 ------------------------------
@@ -244,8 +249,9 @@ VDD    8.41 + 30i              8.41 + 30j              M9      9 × 6 = 54
 VSS    19.66 + 30i             19.66 + 30j             M9      9 × 6 = 54
 =====  ======================  ======================  ======  =============
 
-The drop itself has not been computed yet: sign-off's drop check needs the
-routed design and the workload's activity.
+Sign-off's drop check on the routed layout read more than this estimate,
+mostly at the memories: it counts each memory at its Liberty power and the
+specification's memory power together (see the sign-off record).
 
 Scan chains
 -----------

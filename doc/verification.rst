@@ -286,3 +286,29 @@ A wrong expected value is caught: with one bit of the third expected record
 of ``workload`` inverted in a copy of the case files, the run stops with
 ``occasion 0 record 2: got 81d0a404000900eb ... expected 81d0a404000900ea``
 and does not print ``BENCH PASS``.
+
+Scan shift
+----------
+
+Sign-off does not trace the scan chains, so ``make scan-shift`` shifts a
+pattern through all eight chains of a gate-level netlist and compares every
+bit at the scan outputs. The script follows each chain back from
+``scan_out[n]`` to ``scan_in[n]`` in the netlist, through buffers, lockup
+latches and each scan flop's SI to QN, and counts the inversions on the
+way. It also checks that every scan flop is on a chain and that the order
+matches the stitch report. The testbench holds ``scan_en`` high and both
+resets released, runs ``cfg_clk`` 2 ns behind ``core_clk`` so that the
+lockup latches are exercised, and shifts a 32-bit marker and a PRBS-23
+sequence into each chain.
+
+``make scan-shift-broken`` ties the SI pin of the middle flop of chain 3 to
+0 in a copy of the netlist, and passes only if chain 3 fails and the other
+seven pass. CI runs both on the placed netlist.
+
+===========================  ===========================================  ======
+Netlist                      Result                                       Layout
+===========================  ===========================================  ======
+Final                        8 of 8 chains pass, 2,816 to 2,820 bits each  R24
+Final                        8 of 8 chains pass                           R21
+Final, chain 3 cut           chain 3 fails alone, 2,025 mismatches        R21
+===========================  ===========================================  ======

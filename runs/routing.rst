@@ -1,12 +1,11 @@
 Routing
 =======
 
-Runs R14 to R21 take ``guava_prach`` from the placement to a routed, filled
+Runs R14 to R26 take ``guava_prach`` from the placement to a routed, filled
 layout and its GDS. Each run rebuilds the flow from synthesis with four
-threads (eight in the clock tree, global and detailed route), and takes 13
-to 15 minutes to detailed route. R21 is the layout of commit 7ac26ab with
-the flow changes that this record describes; you rebuild it with
-``make final gds``.
+threads (eight in the clock tree, global and detailed route), and takes 5
+to 15 minutes to GDS. R26 is the layout of commit cac1f86; you rebuild it
+with ``make final gds``.
 
 Scan enable and repair on the routes
 ------------------------------------
@@ -90,29 +89,87 @@ on the new grid.
 
 R19's detailed route then ended with 142,856 markers, all on V8 and all on
 the supply: cut shorts and cut spacing where the mesh's own M8-to-M9 vias
-fell on the stacks that already joined the same straps. The mesh grid now
-has no vias of its own, and its straps join M9 through the stacks of the
-rails under them. R21's detailed route closed with no marker in 26 s.
+fell on the stacks that already joined the same straps. R20 to R22 left the
+mesh without vias of its own, and R21's detailed route closed with no marker
+in 26 s. But the grid builder had then dropped every M8 strap as floating,
+which only sign-off's static drop on R21 showed (next section).
 
 R20 stopped at fill because only LVT fill cells were offered
 (no fill cell for the RVT implant); R21 offers every flavour.
 
-R21
----
+Static drop
+-----------
+
+Sign-off's static drop on R21, with the 54 feed points of each rail, read
+10.5% on VDD (73.5 mV) and 9.4% on VSS, worst at the VDD pin of
+``u_ifft.u_delay64``, against 3%. The drop was low in the west half (1 to
+16 mV) and high under and between the IFFT memories (15 to 74 mV). Without
+M8, the rails alone carried the current from the three unfed M9 straps
+between two fed ones.
+
+R24 gives the mesh its vias again and then takes out every mesh via that
+lies over a rail's stack (5,560 of 5,726). The straps join M9 through those
+stacks, whose M8 pads lie inside them, and the grid check found both nets
+connected. The remaining 166 mesh vias lie where no rail runs, at the die's
+edges and beside the macros.
+
+Repair on routes with recovery
+------------------------------
+
+The first round of the repair on routes may give spare setup slack back
+for area and leakage. On R21's database (trial R23) this took the SLVT
+share from 9.3% to 4.1% and the cell area from 17,134 to 16,899 µm², and
+two more stage groups into the stage-slack window. R24 keeps it.
+
+Narrow stacks
+-------------
+
+Sign-off's DRC of R24 (S4) found 4,870 markers of rule M7.W.2, a maximum
+horizontal width of 0.64 µm on M7, on the stacks from the rails to the M9
+straps. Each stack had 20 cuts a row and pads as wide as the 1.6 µm strap
+on every layer from M3 to M8. R26 holds the stacks to eight cuts, which
+makes their pads 0.58 µm wide.
+
+The narrow pads also gave the router back the tracks that the wide ones
+had taken at every crossing of a rail and an M9 strap, every 3.75 µm along
+each row. That was the cause of much of the overflow of R14 to R24.
+
+=========================================  ===============  ===============
+Figure                                     R24              R26
+=========================================  ===============  ===============
+Hold buffers after the clock tree          8,420            3,374
+Overflow after the repair on GR (tracks)   1,092            231
+Tightest gcell                             109%             107%
+Die above 100% of detailed route's reach   0.2%             0.0%
+Detailed route markers                     0                0
+=========================================  ===============  ===============
+
+The 231 tracks that remain lie at the mouth of the channel between
+``u_residual0`` and ``u_residual1`` and along the pins of ``u_residual1``
+and ``u_residual3``, at most two tracks an edge, with free tracks on every
+edge. The map is ``doc/images/congestion.png``. The rule of no overflow
+before detailed routing was not met in any run; R26 has the least.
+
+Figures after routing
+---------------------
 
 The repair on the extracted routes kept its first round, at +8.5 ps of
-setup and +7.2 ps of hold on its own extraction.
+setup and +7.2 ps of hold on its own extraction (R24: +11.5 ps and +8.4 ps,
+R26: +30.2 ps and +5.2 ps).
 
-=======================================  ==========================================
-Figure (R21, own scripts, slow parasitics)  Result
-=======================================  ==========================================
-Cells, fill and taps aside               109,093
-Utilization, cells and macros            59.73% (60.11% with taps)
-SLVT share                               9.3%
-Register fanout through buffers          at most 24 sinks
-Stage slack window, 0 to 250 ps          33 of 80 stage groups outside, none below 0
-Worst stage slack                        u_rotator 66.5, u_ifft 22.3, u_canceller 9.5 ps
-=======================================  ==========================================
+==========================================  ==========================  ==========================  ==========================
+Figure (own scripts, slow parasitics)       R21                         R24                         R26
+==========================================  ==========================  ==========================  ==========================
+Cells, fill and taps aside                  109,093                     106,593                     105,180
+Utilization, cells and macros               59.73%                      59.20%                      58.97%
+Utilization with taps                       60.11%                      59.58%                      59.36%
+SLVT share                                  9.3%                        4.1%                        4.5%
+Register fanout through buffers             at most 24 sinks            at most 24 sinks            at most 24 sinks
+Stage groups outside 0 to 250 ps            33 of 80, none below 0      31 of 80, none below 0      30 of 80, none below 0
+Worst stage slack, rotator (ps)             66.5                        24.0                        47.4
+Worst stage slack, IFFT (ps)                22.3                        11.9                        30.3
+Worst stage slack, canceller (ps)           9.5                         15.6                        37.2
+==========================================  ==========================  ==========================  ==========================
 
 Clock latency and skew come from ``scripts/clock_report.tcl`` at each
 corner, on the hand-off parasitics (the typical corner reads the slow
@@ -123,13 +180,17 @@ sequencer.
 =========  ========  ============  ============  ==========
 Clock      Corner    Earliest ps   Latest ps     Skew ps
 =========  ========  ============  ============  ==========
-core_clk   SS        246.0         357.0         111.0
-core_clk   TT        182.3         270.1         87.8
-core_clk   FF        146.6         226.2         79.6
-cfg_clk    SS        119.3         142.5         23.1
-cfg_clk    TT        87.0          103.5         16.5
-cfg_clk    FF        68.3          81.2          12.8
+core_clk   SS        261.5         341.0         79.5
+core_clk   TT        192.5         253.8         61.3
+core_clk   FF        155.2         219.8         64.6
+cfg_clk    SS        130.2         153.1         22.9
+cfg_clk    TT        93.1          109.9         16.8
+cfg_clk    FF        70.8          84.0          13.2
 =========  ========  ============  ============  ==========
+
+These are R26's figures. Skew here is the spread of all clock pins, memory
+pins and lockup latches included, without the credit for the shared part
+of the tree that timing gives.
 
 Not checked here
 ----------------

@@ -29,7 +29,11 @@ R18    678f1f7   global route         +19.7       0         +9.9      1251  not 
 R19    678f1f7   detailed route       +18.2       0         +10.0     976   142,856   113 k  --          narrow M8 straps; V8 double cuts
 R20    678f1f7   fill (failed)        +19.7       0         +9.9      1251  0         114 k  --          no RVT fill cell offered
 R21    678f1f7   GDS                  +19.7       0         +9.9      1251  0         114 k  17,134      sign-off func +116.5 ps setup, +9.8 ps hold
-R22    678f1f7   GDS                  +18.7       0         +10.0     1092  0         112 k  --          shift-mode bounds, port buffers; see signoff
+R22    678f1f7   GDS                  +18.7       0         +10.0     1092  0         112 k  --          shift-mode bounds, port buffers; no M8 straps
+R23    678f1f7   GDS                  +18.7       0         +10.0     1092  0         112 k  16,899      trial: R22 with recovery on routes
+R24    678f1f7   GDS                  +18.7       0         +10.0     1092  0         112 k  16,899      M8 straps back; sign-off S4
+R25    678f1f7   GDS                  +18.7       0         +10.0     1092  0         112 k  16,899      outline frozen; R24 byte for byte
+R26    678f1f7   GDS                  +25.4       0         +10.0     231   0         105 k  16,800      stacks of 8 cuts; sign-off S5
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed. The records below explain
@@ -38,7 +42,8 @@ the runs that decided something.
 * `First full synthesis <first_synthesis.rst>`_ (R5)
 * `Trial placement <trial_placement.rst>`_ (R7 to R12)
 * `Clock tree and global route <clock_tree.rst>`_ (R13)
-* `Routing <routing.rst>`_ (R14 to R21)
+* `Routing <routing.rst>`_ (R14 to R26)
+* `Sign-off <signoff.rst>`_ (S1 to S5, on R21, R22, R24 and R26)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
 of R12 rebuilt from scratch: the same worst slack (+23.14 ps), die

@@ -1,0 +1,98 @@
+Sign-off
+========
+
+Five sign-off runs judged the routed layouts. Each is ``signoff run
+signoff/guava_prach.toml`` with four jobs, from the project's root, some
+with ``--only``. S4 and S5 are whole runs, S4 on R24 and S5 on R26, the
+layout of commit cac1f86. The README's figures are S5's.
+
+=====  ======  ==================================================  =================================================
+Run    Layout  Checks                                              Result
+=====  ======  ==================================================  =================================================
+S1     R21     corners, parasitics, slack, clocks, electrical      slack and electrical failed, 20 minutes
+S2     R21     structure, crossings, layout checks, power, ir      crossings and ir failed, 23 minutes
+S3     R22     all                                                 stopped after ten checks had passed
+S4     R24     all                                                 ir, drc and record failed, 72 minutes
+S5     R26     all, with ``--record``                              see below
+=====  ======  ==================================================  =================================================
+
+S1: shift mode and port buffers
+-------------------------------
+
+The functional mode passed at every corner (+116.5 ps of setup at SS,
++9.8 ps of hold at FF). The shift mode failed twice at every corner:
+
+* Recovery into the reset synchronizers missed by 2.41 ns, because the
+  941 ps bound on the resets held in the shift mode too, where the reset
+  ports have a 3 ns budget.
+* Output setup from ``u_bridge.hold_address[8]`` to ``scan_out[3]`` missed
+  by 2.26 ns, because the 941 ps bound between the clocks also held there.
+  Chain 3 ends on a ``cfg_clk`` flop, and the scan outputs are timed on
+  ``core_clk``.
+
+Both bounds are now the core period of the mode. The electrical check found
+eight ports that met logic without a buffer, and the repair stage now puts
+a buffer on every port. R22 took both fixes.
+
+S2: crossings and static drop
+-----------------------------
+
+The crossing check passed the reset and synchronizer entries and listed 86
+crossings with no entry: the bridge's held request into the core, the
+core's held answer into the bridge, and the paths from the last flops of
+chains that end in the ``cfg_clk`` domain to ``scan_out``. The first two
+are entries of the qualified scheme, each led by its synchronizer, and the
+third is an entry of scheme other, which the check prints as not verified.
+With them, S3 and S4 passed the crossing check.
+
+The static drop read 10.5% on VDD and 9.4% on VSS, because the grid
+builder had dropped every M8 strap of R20 to R22 as floating. The fix is in
+the routing record; R24 has the straps.
+
+S3
+--
+
+S3 ran on R22 and was stopped once the missing M8 straps had been found,
+after lock, size, structure, design, crossings, grid, placement, LVS and
+equiv had passed. Its other checks ran again in S4.
+
+S4
+--
+
+S4 passed 26 checks and failed three:
+
+* ir: 5.40% on VDD and 6.60% on VSS against 3%, worst at the pins of
+  ``u_ifft.u_delay128`` and ``u_delay64``. The drop in the logic was under
+  2% everywhere.
+* drc: 4,870 markers of M7.W.2 on the supply stacks, which R26 removes
+  (see the routing record). Another 390,881 markers lay in 25 rules that
+  stock blocks break too, which the check does not judge, and the deck ran
+  on 98 of the die's 486 windows.
+* record: ``runs/signoff.csv`` had no row yet. S5 writes one.
+
+The drop at the memories follows from the power that the check gives them.
+The workload's power counts each memory at its Liberty figure (3.0 mW for
+a single-port memory and 5.85 mW for a two-port one), and the drop check
+adds the specification's memory power on top of that, so the memories
+draw 6.0 and 7.85 mW there. The specification assumes 3 and 2 mW for the
+drop. The two-port memories draw four times the assumed current, at the
+places where the drop is worst. This was not worked round: the rows stand
+in ``signoff/pending``.
+
+=============================  ============================  =========
+Figure (S4, R24)               Value                         Limit
+=============================  ============================  =========
+Setup slack, SS, functional    +23.8 ps                      >= 0
+Hold slack, FF                 +7.7 ps                       >= 0
+Setup slack, SS, shift         +4,845 ps                     >= 0
+Clock skew (sign-off's)        54.9 ps
+Clock slew at TT               31.6 ps                       <= 60 ps
+Power at the workload          84.7 mW (memories 65.6 mW)
+Static drop                    6.60% (VSS), 5.40% (VDD)      <= 3%
+Router markers                 0                             0
+DRC markers beyond stock       4,870 (M7.W.2)                0
+Placed cells                   106,593
+Utilization                    59.58%
+Coverage                       99.8% lines, 98.7% branches   90%
+Mutants                        93.3%, 90.0% in control       85%, 70%
+=============================  ============================  =========
