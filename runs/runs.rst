@@ -61,3 +61,11 @@ as the listed miss, in 18.5 minutes::
 
    ci: failed: none
    14 passed, 0 failed, 1 listed misses
+
+CI-4 is ``make ci`` on a clean clone of commit 6e744fe. Its floorplan check
+failed: it counted only 21,267 of the scan enables behind ``scan_en``,
+because the repair had built part of the scan enable tree from clock
+inverters (CKINVDC), which the check took for loads. CI-5 is ``make ci`` on
+a clean clone of commit cfa43fc, with that fixed: sixteen steps passed, the
+scan shift simulation and its check on a broken chain among them, and the
+stage-slack check failed as the listed miss, in 23 minutes.
