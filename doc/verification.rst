@@ -308,7 +308,8 @@ seven pass. CI runs both on the placed netlist.
 ===========================  ===========================================  ======
 Netlist                      Result                                       Layout
 ===========================  ===========================================  ======
-Final                        8 of 8 chains pass, 2,816 to 2,820 bits each  R24
+Final                        8 of 8 chains pass, 2,816 to 2,820 bits each  R26
+Final                        8 of 8 chains pass                           R24
 Final                        8 of 8 chains pass                           R21
 Final, chain 3 cut           chain 3 fails alone, 2,025 mismatches        R21
 ===========================  ===========================================  ======

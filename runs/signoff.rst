@@ -13,7 +13,7 @@ S1     R21     corners, parasitics, slack, clocks, electrical      slack and ele
 S2     R21     structure, crossings, layout checks, power, ir      crossings and ir failed, 23 minutes
 S3     R22     all                                                 stopped after ten checks had passed
 S4     R24     all                                                 ir, drc and record failed, 72 minutes
-S5     R26     all, with ``--record``                              see below
+S5     R26     all, with ``--record``                              SIGNOFF OPEN, ir open, 69 minutes
 =====  ======  ==================================================  =================================================
 
 S1: shift mode and port buffers
@@ -96,3 +96,81 @@ Utilization                    59.58%
 Coverage                       99.8% lines, 98.7% branches   90%
 Mutants                        93.3%, 90.0% in control       85%, 70%
 =============================  ============================  =========
+
+S5
+--
+
+S5 is the whole run on R26 with ``--record``, which wrote the run's main
+figures to ``runs/signoff.csv``. It passed 27 checks, and the static drop
+is open, as ``signoff/pending`` lists. Its verdict lines::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 63 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  placement    4 of 4 items passed, 132 s
+   PASS  crossings    7 of 7 items passed, 234 s
+   PASS  bench        16 of 16 items passed, 495 s
+   PASS  equiv        6 of 6 items passed, 557 s
+   PASS  lvs          7 of 7 items passed, 611 s
+   PASS  electrical   13 of 13 items passed, 1208 s
+   PASS  parasitics   3 of 3 items passed, 1210 s
+   PASS  slack        42 of 42 items passed, 1219 s
+   PASS  corners      11 of 11 items passed, 1221 s
+   PASS  grid         7 of 7 items passed, 1244 s
+   PASS  power        4 of 4 items passed, 1253 s
+   PASS  coverage     3 of 3 items passed, 1310 s
+   PASS  exceptions   3 of 3 items passed, 2009 s
+   PASS  constrained  19 of 19 items passed, 2010 s
+   PASS  clocks       16 of 16 items passed, 2010 s
+   PASS  sdc          21 of 21 items passed, 2010 s
+   OPEN  ir           0 of 2 items passed, 2346 s
+   PASS  rtl          7 of 7 items passed, 2731 s
+   PASS  macros       19 of 19 items passed, 2812 s
+   PASS  routing      6 of 6 items passed, 3020 s
+   PASS  gatesim      24 of 24 items passed, 3363 s
+   PASS  drc          3 of 3 items passed, 3934 s
+   PASS  mutants      2 of 2 items passed, 4157 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN guava_prach (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The DRC passed, with 166,984 markers in 23 rules that stock blocks break
+too, against 390,881 in 25 such rules in S4, since the narrow stacks left
+fewer shapes. The drop at the memories rose to 21.66% on VDD (152 mV at
+``u_ifft.u_delay128``) and 15.49% on VSS (108 mV at ``u_ifft.u_delay64``),
+because the stacks from the memories' M4 pins to M9 also have eight cuts a
+row now, and their current is the memories' Liberty power plus the
+specification's memory power, as in S4. The drop in the logic stayed
+under 22 mV (3.1% at the worst cell, under the IFFT memories).
+
+=============================  ============================  =========
+Figure (S5, R26)               Value                         Limit
+=============================  ============================  =========
+Setup slack, SS, functional    +38.1 ps                      >= 0
+Setup slack, TT and FF         +177.7 ps, +237.7 ps          >= 0
+Hold slack, FF, SS, TT         +4.3, +14.2, +10.4 ps         >= 0
+Setup slack, SS, shift         +4,860 ps                     >= 0
+Clock latency at SS            300.5 ps (sign-off's)
+Clock skew                     38.5 ps (sign-off's)
+Port skew                      16.4 ps
+Clock slew at TT               29.2 ps                       <= 60 ps
+Power at the workload          84.4 mW (memories 65.6 mW)
+Static drop                    21.66% (VDD), 15.49% (VSS)    <= 3%
+Router markers                 0                             0
+DRC markers beyond stock       0                             0
+Placed cells                   105,180
+Utilization                    59.36%
+Wire length                    685,800 µm, 968,666 vias
+Coverage                       99.8% lines, 98.7% branches   90%
+Mutants                        93.3%, 90.0% in control       85%, 70%
+=============================  ============================  =========
+
+Not judged or not run: antennas (the kit has none), the inside of the
+memories (no layout, taken as their LEF pins), and 388 of the die's 486 DRC
+windows, which this run's seed did not draw.
