@@ -39,7 +39,7 @@ in its commit.
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Core clock, setup at SS | 941 ps, slack >= 0 after routing | +38.1 ps at SS (+177.7 ps at TT, +237.7 ps at FF) in the functional mode, +4,860 ps at SS in shift | S5 |
-| Hold | no violation at any corner | +4.3 ps (+14.2 ps at SS) at FF | S5 |
+| Hold | no violation at any corner | +4.3 ps at FF (+10.4 ps at TT, +14.2 ps at SS) | S5 |
 | Clocks, slew at TT | built trees, clock-pin slew at most 60 ps | pass, 16 of 16; clock-pin slew 29.2 ps, skew 38.5 ps (sign-off's), port skew 16.4 ps | S5 |
 | Clock latency and skew (own script) | recorded at every corner | `core_clk` 261.5 to 341.0 ps at SS, 155.2 to 219.8 ps at FF; `cfg_clk` 130.2 to 153.1 ps at SS | R26 |
 | Occasion throughput | at most 70,000 cycles | 65,620 cycles (`FIGURE occasion_cycles`) | S5 |
@@ -83,15 +83,15 @@ Open, each with its figure in `signoff/pending` or in the table above:
 
 * Static IR drop (`signoff/pending`): 21.66% on VDD and 15.49% on VSS in
   S5, worst at the pins of `u_ifft.u_delay128` and `u_delay64`, and at
-  most 22 mV (3.1%) in the logic, under the IFFT memories. The check counts each memory at its
-  Liberty power plus the specification's memory power, 6.0 mW for a
-  single-port and 7.85 mW for a two-port memory, where the specification
-  assumes 3 and 2 mW; the limits' memory powers therefore overstate the
-  specification's under this check. R26 also cut the stacks from the
-  memories' M4 pins to M9 to eight cuts a row to meet DRC rule M7.W.2,
-  which took the drop at the memories from 6.6% (S4 on R24) to 21.7%. The
-  next step is more stacks into the memories' pins, which needs more M9
-  straps or M8 straps over the memories.
+  most 22 mV (3.1%) in the logic, under the IFFT memories. The check
+  counts each memory at its Liberty power plus the specification's memory
+  power, 6.0 mW for a single-port and 7.85 mW for a two-port memory, where
+  the specification assumes 3 and 2 mW. The limits' memory powers
+  therefore overstate the specification's under this check. R26 also cut
+  the stacks from the memories' M4 pins to M9 to eight cuts a row to meet
+  DRC rule M7.W.2, which took the drop on VDD from 5.40% (S4 on R24) to
+  21.66%. The next step is more stacks into the memories' pins, which
+  needs more M9 straps or M8 straps over the memories.
 * The stage-slack window (`signoff/pending`, own check): 30 of 80 stage
   groups end with more than 250 ps of setup slack at SS after routing
   (R26), none below 0. Those over the window are table index, valid and
