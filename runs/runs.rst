@@ -69,3 +69,7 @@ inverters (CKINVDC), which the check took for loads. CI-5 is ``make ci`` on
 a clean clone of commit cfa43fc, with that fixed: sixteen steps passed, the
 scan shift simulation and its check on a broken chain among them, and the
 stage-slack check failed as the listed miss, in 23 minutes.
+
+CI-6 is ``make ci`` on a clean clone of commit 4e3c923, the commit that
+records S5: the same sixteen steps passed, with the stage-slack check as the
+listed miss.

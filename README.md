@@ -133,7 +133,9 @@ Known weaknesses, found by reading and by the tests:
 
 Figures come from these runs (see [runs/runs.rst](runs/runs.rst)). R26 is
 the flow on commit `cac1f86`, whose routed layout S5 judged; `make signoff`
-rebuilds both. CI-5 is `make ci` on a clean clone of commit `cfa43fc`.
+rebuilds both. CI-5 and CI-6 are `make ci` on clean clones of commits
+`cfa43fc` and `4e3c923`; both passed sixteen steps with the stage-slack
+check as the one listed miss.
 The earlier runs and their records are in [runs/](runs/runs.rst); the
 routing work is in [runs/routing.rst](runs/routing.rst) and the sign-off
 runs in [runs/signoff.rst](runs/signoff.rst).
