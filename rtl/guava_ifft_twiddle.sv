@@ -50,7 +50,7 @@ module guava_ifft_twiddle #(
   end
 
   // Keep eight copies of the angle, since its low bits reach the table
-  // columns' index registers through plain wires.
+  // columns through plain wires.
   localparam integer ANGLE_COPIES = 8;
   wire [12*ANGLE_COPIES-1:0] angle;
 
@@ -75,9 +75,16 @@ module guava_ifft_twiddle #(
   wire [15:0] cosine;
   wire [15:0] sine;
 
+  // The table of pair 0 (256 angles) fills a cycle together with the fold,
+  // and the table of pair 1 (64 angles) only together with the fold and the
+  // select, so their ranks move behind the result (stage-slack report of
+  // R35). The tables of pairs 2 and 3 decode at most four angle bits.
+  localparam integer LATE_RANKS = (PAIR == 0) ? 1 : (PAIR == 1) ? 2 : 0;
+
   guava_sincos #(
     .ZERO_BITS    (2 + 2 * PAIR),
-    .ANGLE_COPIES (ANGLE_COPIES)
+    .ANGLE_COPIES (ANGLE_COPIES),
+    .LATE_RANKS   (LATE_RANKS)
   ) u_sincos (
     .clock  (clock),
     .angle  (angle),

@@ -2,7 +2,10 @@
 
 module guava_sincos_column #(
   parameter integer COLUMN = 0,
-  parameter integer ZERO_BITS = 0
+  parameter integer ZERO_BITS = 0,
+  // 0: index register, table, value register; 1: table and value register;
+  // 2: table alone, for a caller that registers what it selects from it
+  parameter integer RANKS = 0
 ) (
   input  wire       clock,
   input  wire [9:0] folded,
@@ -11,7 +14,28 @@ module guava_sincos_column #(
 
   genvar quarter;
   generate
-    if (ZERO_BITS < 4) begin : g_quarters
+    if (RANKS > 0) begin : g_merged
+      // The fold and the table share a cycle: the caller's angle registers
+      // load the fold, and the fold's outputs the table.
+      wire table_bit;
+
+      guava_sincos_table #(
+        .COLUMN (COLUMN)
+      ) u_table (
+        .index ({folded[9:ZERO_BITS], {ZERO_BITS{1'b0}}}),
+        .value (table_bit)
+      );
+
+      if (RANKS == 1) begin : g_value
+        always @(posedge clock) begin
+          value <= table_bit;
+        end
+      end else begin : g_open
+        always @(*) begin
+          value = table_bit;
+        end
+      end
+    end else if (ZERO_BITS < 4) begin : g_quarters
       // A full column loads its index bits with about fifty gates, so each
       // quarter of the octant gets its own copy of the low index bits.
       localparam integer LOW_BITS = 7 - ZERO_BITS;

@@ -1,41 +1,72 @@
-// Cosine and sine table test
+// Cosine and sine table test, for each arrangement of the register ranks
 
 module sincos_tb;
 
   reg clock = 1'b0;
   always #0.5 clock = ~clock;
 
+  // One design for each arrangement: LATE_RANKS 0 to 2 on every angle, and
+  // the two arrangements of the IFFT's twiddles on angles in steps of 4 and 16.
+  localparam integer DESIGNS = 5;
+  localparam [5*DESIGNS-1:0] ZERO_BITS_OF = {5'd4, 5'd2, 5'd0, 5'd0, 5'd0};
+  localparam [5*DESIGNS-1:0] LATE_RANKS_OF = {5'd2, 5'd1, 5'd2, 5'd1, 5'd0};
+
   reg  [11:0] angle = 12'd0;
-  wire [15:0] cosine;
-  wire [15:0] sine;
+  wire [32*DESIGNS-1:0] results;
   reg  [31:0] expected [0:4095];
   string vectors;
   integer errors = 0;
   integer index;
+  integer which;
+  integer zero_bits;
+  integer checked;
 
-  guava_sincos dut (
-    .clock  (clock),
-    .angle  (angle),
-    .cosine (cosine),
-    .sine   (sine)
-  );
+  genvar d;
+  generate
+    for (d = 0; d < DESIGNS; d = d + 1) begin : g_design
+      localparam integer ZERO_BITS = ZERO_BITS_OF[5*d +: 5];
+      localparam integer LATE_RANKS = LATE_RANKS_OF[5*d +: 5];
+      wire [11:0] design_angle = angle & ~((12'd1 << ZERO_BITS) - 12'd1);
+
+      // several angle copies where a twiddle passes them
+      guava_sincos #(
+        .ZERO_BITS    (ZERO_BITS),
+        .ANGLE_COPIES (ZERO_BITS > 0 ? 8 : 1),
+        .LATE_RANKS   (LATE_RANKS)
+      ) dut (
+        .clock  (clock),
+        .angle  ({(ZERO_BITS > 0 ? 8 : 1){design_angle}}),
+        .cosine (results[32*d +: 16]),
+        .sine   (results[32*d + 16 +: 16])
+      );
+    end
+  endgenerate
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
       $fatal(1, "no +vectors");
     end
     $readmemh({vectors, "/sincos.hex"}, expected);
-    $display("sincos: checking 4096 angles");
+    $display("sincos: checking 4096 angles on %0d arrangements", DESIGNS);
+    checked = 0;
     for (index = 0; index < 4096 + 2; index = index + 1) begin
       @(negedge clock);
       if (index >= 2) begin
-        if ({sine, cosine} !== expected[index - 2]) begin
-          errors = errors + 1;
-          $error("angle %0d: got %h expected %h", index - 2, {sine, cosine}, expected[index - 2]);
+        for (which = 0; which < DESIGNS; which = which + 1) begin
+          zero_bits = ZERO_BITS_OF[5*which +: 5];
+          if ((((index - 2) >> zero_bits) << zero_bits) == index - 2) begin
+            checked = checked + 1;
+            if (results[32*which +: 32] !== expected[index - 2]) begin
+              errors = errors + 1;
+              $error("design %0d, angle %0d: got %h expected %h", which, index - 2,
+                     results[32*which +: 32], expected[index - 2]);
+            end
+          end
         end
       end
       angle = index[11:0] + 12'd1;
     end
+    $display("sincos: %0d results checked", checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
