@@ -51,7 +51,7 @@ module guava_canceller
   reg        data_last;
   reg        stored_last;
   reg        write_last;
-  reg [7:0]  pass_copy;
+  reg [15:0] pass_copy;
 
   // pass start, ignored while a pass runs
   wire launch = start & ~active;
@@ -323,7 +323,7 @@ module guava_canceller
       data_last <= 1'b0;
       stored_last <= 1'b0;
       write_last <= 1'b0;
-      pass_copy <= 8'd0;
+      pass_copy <= 16'd0;
     end else begin
       lane_load[0] <= chain_valid[4] & (lane_next == 2'd0);
       lane_load[1] <= chain_valid[4] & (lane_next == 2'd1);
@@ -337,7 +337,7 @@ module guava_canceller
       data_last <= read_last;
       stored_last <= data_last;
       write_last <= stored_last;
-      pass_copy <= {8{data_last}};
+      pass_copy <= {16{data_last}};
     end
   end
 
@@ -402,8 +402,9 @@ module guava_canceller
 
           wire [15:0] old_value = stage7_stored[WORD_BIT +: 16];
           wire [17:0] lane_sum = g_lane[lane].stage7_rebuilt[SUM_BIT +: 18];
-          wire        pass = (lane == 3) ? pass_copy[antenna*2 + component] : 1'b0;
-          wire [17:0] subtrahend = lane_sum & {18{~pass}};
+          // a copy of the pass flag for each half of the subtrahend
+          wire [1:0]  pass = (lane == 3) ? pass_copy[(antenna*2 + component)*2 +: 2] : 2'b00;
+          wire [17:0] subtrahend = lane_sum & {{9{~pass[1]}}, {9{~pass[0]}}};
           wire [18:0] difference = {{3{old_value[15]}}, old_value} - {subtrahend[17], subtrahend};
           wire        in_range = (difference[18:15] == 4'b0000) | (difference[18:15] == 4'b1111);
           wire [15:0] limit = difference[18] ? 16'h8000 : 16'h7fff;

@@ -102,7 +102,11 @@ module guava_registers (
   reg [31:0] request_data;
 
   // decoded request
+  // one copy of the decoded selects for each of the read word's low two
+  // bytes, where a 16-bit register's select would drive 16 gates or more,
+  // and one for its upper half
   reg [SELECTS-1:0] selected;
+  reg [SELECTS-1:0] selected_middle;
   reg [SELECTS-1:0] selected_upper;
   reg [3:0]         selected_stage_high;
   reg               perform_plain;
@@ -216,25 +220,45 @@ module guava_registers (
   wire [31:0] read_rebuild_gain = {16'd0, rebuild_gain_value};
   wire [31:0] plain_read_data;
 
-  assign plain_read_data[15:0] =
-      ({16{selected[SELECT_ID]}} & read_id[15:0]) |
-      ({16{selected[SELECT_CONTROL]}} & read_control[15:0]) |
-      ({16{selected[SELECT_STATUS]}} & read_status[15:0]) |
-      ({16{selected[SELECT_IRQ_STATUS]}} & read_irq_status[15:0]) |
-      ({16{selected[SELECT_IRQ_ENABLE]}} & read_irq_enable[15:0]) |
-      ({16{selected[SELECT_NOISE_MEAN]}} & read_noise_mean[15:0]) |
-      ({16{selected[SELECT_ABOVE_COUNT]}} & read_above_count[15:0]) |
-      ({16{selected[SELECT_CANCEL_CYCLES]}} & read_cancel_cycles[15:0]) |
-      ({16{selected[SELECT_CARRIER]}} & read_carrier[15:0]) |
-      ({16{selected[SELECT_NEIGHBOR_ENABLE]}} & read_neighbor_enable[15:0]) |
-      ({16{selected[SELECT_NCS]}} & read_ncs[15:0]) |
-      ({16{selected[SELECT_THRESHOLD_OWN]}} & read_threshold_own[15:0]) |
-      ({16{selected[SELECT_THRESHOLD_NEIGHBOR]}} & read_threshold_neighbor[15:0]) |
-      ({16{selected[SELECT_PASS_LIMIT]}} & read_pass_limit[15:0]) |
-      ({16{selected[SELECT_IFFT_SHIFT]}} & read_ifft_shift[15:0]) |
-      ({16{selected[SELECT_POWER_SHIFT]}} & read_power_shift[15:0]) |
-      ({16{selected[SELECT_REBUILD_GAIN]}} & read_rebuild_gain[15:0]) |
-      stage_read_data[15:0];
+  assign plain_read_data[7:0] =
+      ({8{selected[SELECT_ID]}} & read_id[7:0]) |
+      ({8{selected[SELECT_CONTROL]}} & read_control[7:0]) |
+      ({8{selected[SELECT_STATUS]}} & read_status[7:0]) |
+      ({8{selected[SELECT_IRQ_STATUS]}} & read_irq_status[7:0]) |
+      ({8{selected[SELECT_IRQ_ENABLE]}} & read_irq_enable[7:0]) |
+      ({8{selected[SELECT_NOISE_MEAN]}} & read_noise_mean[7:0]) |
+      ({8{selected[SELECT_ABOVE_COUNT]}} & read_above_count[7:0]) |
+      ({8{selected[SELECT_CANCEL_CYCLES]}} & read_cancel_cycles[7:0]) |
+      ({8{selected[SELECT_CARRIER]}} & read_carrier[7:0]) |
+      ({8{selected[SELECT_NEIGHBOR_ENABLE]}} & read_neighbor_enable[7:0]) |
+      ({8{selected[SELECT_NCS]}} & read_ncs[7:0]) |
+      ({8{selected[SELECT_THRESHOLD_OWN]}} & read_threshold_own[7:0]) |
+      ({8{selected[SELECT_THRESHOLD_NEIGHBOR]}} & read_threshold_neighbor[7:0]) |
+      ({8{selected[SELECT_PASS_LIMIT]}} & read_pass_limit[7:0]) |
+      ({8{selected[SELECT_IFFT_SHIFT]}} & read_ifft_shift[7:0]) |
+      ({8{selected[SELECT_POWER_SHIFT]}} & read_power_shift[7:0]) |
+      ({8{selected[SELECT_REBUILD_GAIN]}} & read_rebuild_gain[7:0]) |
+      stage_read_data[7:0];
+
+  assign plain_read_data[15:8] =
+      ({8{selected_middle[SELECT_ID]}} & read_id[15:8]) |
+      ({8{selected_middle[SELECT_CONTROL]}} & read_control[15:8]) |
+      ({8{selected_middle[SELECT_STATUS]}} & read_status[15:8]) |
+      ({8{selected_middle[SELECT_IRQ_STATUS]}} & read_irq_status[15:8]) |
+      ({8{selected_middle[SELECT_IRQ_ENABLE]}} & read_irq_enable[15:8]) |
+      ({8{selected_middle[SELECT_NOISE_MEAN]}} & read_noise_mean[15:8]) |
+      ({8{selected_middle[SELECT_ABOVE_COUNT]}} & read_above_count[15:8]) |
+      ({8{selected_middle[SELECT_CANCEL_CYCLES]}} & read_cancel_cycles[15:8]) |
+      ({8{selected_middle[SELECT_CARRIER]}} & read_carrier[15:8]) |
+      ({8{selected_middle[SELECT_NEIGHBOR_ENABLE]}} & read_neighbor_enable[15:8]) |
+      ({8{selected_middle[SELECT_NCS]}} & read_ncs[15:8]) |
+      ({8{selected_middle[SELECT_THRESHOLD_OWN]}} & read_threshold_own[15:8]) |
+      ({8{selected_middle[SELECT_THRESHOLD_NEIGHBOR]}} & read_threshold_neighbor[15:8]) |
+      ({8{selected_middle[SELECT_PASS_LIMIT]}} & read_pass_limit[15:8]) |
+      ({8{selected_middle[SELECT_IFFT_SHIFT]}} & read_ifft_shift[15:8]) |
+      ({8{selected_middle[SELECT_POWER_SHIFT]}} & read_power_shift[15:8]) |
+      ({8{selected_middle[SELECT_REBUILD_GAIN]}} & read_rebuild_gain[15:8]) |
+      stage_read_data[15:8];
 
   assign plain_read_data[31:16] =
       ({16{selected_upper[SELECT_ID]}} & read_id[31:16]) |
@@ -347,6 +371,7 @@ module guava_registers (
 
   always @(posedge decode_clock) begin
     selected <= hit & {SELECTS{plain_read | plain_write}};
+    selected_middle <= hit & {SELECTS{plain_read | plain_write}};
     selected_upper <= hit & {SELECTS{plain_read | plain_write}};
     selected_stage_high <= hit[SELECT_STAGE0 +: 4] & {4{plain_read}};
     perform_plain <= plain_read | plain_write;
