@@ -192,20 +192,28 @@ $(FLOW_DIR)/route_repair.key: $(FLOW_DIR)/route.key FORCE | $(FLOW_DIR)/route/ro
 $(FLOW_DIR)/route_repair/repaired.odb: $(FLOW_DIR)/route_repair.key
 	$(call flow_run,route_repair,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/route/routed.odb) $(FLOW_LAYOUT) flow/route_repair.tcl)
 
+# Leakage recovery on the routes, by threshold-voltage swaps
+$(FLOW_DIR)/recover.key: $(FLOW_DIR)/route_repair.key FORCE | $(FLOW_DIR)/route_repair/repaired.odb
+	$(call flow_key,$< flow/recover.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_DIR)/recover/recovered.odb: $(FLOW_DIR)/recover.key
+	$(call flow_run,recover,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/route_repair/repaired.odb) $(FLOW_LAYOUT) flow/recover.tcl)
+
 # Fill, final layout and netlist
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/route_repair.key FORCE | $(FLOW_DIR)/route_repair/repaired.odb
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/recover.key FORCE | $(FLOW_DIR)/recover/recovered.odb
 	$(call flow_key,$< flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
 $(FLOW_DIR)/final/$(FLOW_TOP).odb: $(FLOW_DIR)/final.key
-	$(call flow_run,finish,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/route_repair/repaired.odb) $(FLOW_LAYOUT) flow/finish.tcl)
+	$(call flow_run,finish,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/recover/recovered.odb) $(FLOW_LAYOUT) flow/finish.tcl)
 
 clock_tree: $(FLOW_DIR)/clock_tree/clock_tree.odb
 global_route: $(FLOW_DIR)/global_route/global_route.odb
 detail_route: $(FLOW_DIR)/route/routed.odb
 route_repair: $(FLOW_DIR)/route_repair/repaired.odb
+recover: $(FLOW_DIR)/recover/recovered.odb
 final: $(FLOW_DIR)/final/$(FLOW_TOP).odb
 
-.PHONY: clock_tree global_route detail_route route_repair final
+.PHONY: clock_tree global_route detail_route route_repair recover final
 
 # GDS and hand-off views
 include flow/handoff.mk

@@ -199,3 +199,10 @@ foreach flavour {L R SL} {
 # Repair on the routes
 set route_setup_margin_final 5
 set hold_margin_final 5
+
+# Leakage recovery on the routes
+# Cells move up a threshold-voltage flavour where every path through them keeps 150 ps of
+# setup slack at the slow corner, inside the stage-slack window of 0 to 250 ps; the guards
+# take the widest margins first, so that few swaps are taken back.
+set recover_floor 150
+set recover_guards {300 150 60 20 0}
