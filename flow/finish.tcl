@@ -21,7 +21,12 @@ puts "finish: wrote $out/$design.def"
 # Time the extracted layout
 # One extraction serves both corners here, so this is a quick look; sign-off extracts each
 # corner on its own.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extract the routes for the timer, in the way the tool's hooks give where they give one
+if {[llength [info commands flow_extract]]} {
+  flow_extract $platform_dir/rcx_patterns.rules
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 report_clock_skew -setup -corner slow > $out/skew.txt
 report_clock_skew -hold -corner fast >> $out/skew.txt
 report_worst_slack -max > $out/slack.txt

@@ -194,14 +194,14 @@ $(FLOW_DIR)/route_repair/repaired.odb: $(FLOW_DIR)/route_repair.key
 
 # Leakage recovery on the routes, by threshold-voltage swaps
 $(FLOW_DIR)/recover.key: $(FLOW_DIR)/route_repair.key FORCE | $(FLOW_DIR)/route_repair/repaired.odb
-	$(call flow_key,$< flow/recover.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+	$(call flow_key,$< flow/recover.tcl tools/hooks.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
 $(FLOW_DIR)/recover/recovered.odb: $(FLOW_DIR)/recover.key
 	$(call flow_run,recover,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/route_repair/repaired.odb) $(FLOW_LAYOUT) flow/recover.tcl)
 
 # Fill, final layout and netlist
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/recover.key FORCE | $(FLOW_DIR)/recover/recovered.odb
-	$(call flow_key,$< flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+	$(call flow_key,$< flow/finish.tcl tools/hooks.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
 $(FLOW_DIR)/final/$(FLOW_TOP).odb: $(FLOW_DIR)/final.key
 	$(call flow_run,finish,$(FLOW_STAGE) FLOW_IN=$(abspath $(FLOW_DIR)/recover/recovered.odb) $(FLOW_LAYOUT) flow/finish.tcl)

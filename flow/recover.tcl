@@ -17,7 +17,12 @@ open_corner_checkpoint $::env(FLOW_IN)
 set_thread_count $threads
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extract the routes for the timer, in the way the tool's hooks give where they give one
+if {[llength [info commands flow_extract]]} {
+  flow_extract $platform_dir/rcx_patterns.rules
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 set_propagated_clock [all_clocks]
 
 # Worst setup slack over a cell's outputs at the slow corner, in ps
