@@ -75,9 +75,16 @@ step scan_shift make scan-shift SCAN_NETLIST=$scan_netlist
 step scan_shift_broken make scan-shift-broken SCAN_NETLIST=$scan_netlist
 
 # the specification's targets on the placed design
-for check in utilization region_density slvt_share register_fanout unit_slack stage_slack; do
+for check in utilization region_density slvt_share register_fanout unit_slack; do
   step "$check" make "flow-check-$check"
 done
+
+# the layout through routing and leakage recovery, and the targets that the specification
+# sets after routing: fanout and the stage-slack window among them, and the stage-slack
+# check seen to fail on a narrowed window
+step route make final
+step final_checks make flow-final-checks
+step stage_slack_test make flow-stage-slack-test
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed, $listed listed misses"
