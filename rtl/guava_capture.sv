@@ -546,7 +546,9 @@ module guava_capture
   end
 
   // select operand A
-  reg [ANTENNAS*ITEMS-1:0] item_select;
+  // The products of the one-hot selects stay gates of their own: folded into
+  // the mux, they left stage0_antenna_hot[1] driving 70 pins (R39).
+  (* keep *) reg [ANTENNAS*ITEMS-1:0] item_select;
   reg [15:0]               lane;
   reg [15:0]               operand_a;
   reg [15:0]               item_value;

@@ -33,14 +33,6 @@ module guava_sincos #(
     end
   endgenerate
 
-  reg [1:0] stage1_quadrant;
-  reg       stage1_swap;
-
-  always @(posedge clock) begin
-    stage1_quadrant <= quadrant;
-    stage1_swap <= octant_odd;
-  end
-
   // Look up each table bit in a column of its own. Callers whose angles are
   // multiples of 2^ZERO_BITS keep only the upper index bits, since synthesis
   // keeps constant registers.
@@ -75,8 +67,6 @@ module guava_sincos #(
   // pick each output from the table values or their negatives
   wire [14:0] cosine_bits;
   wire [14:0] sine_bits;
-  wire [1:0]  select_quadrant;
-  wire        select_swap;
 
   generate
     if (LATE_RANKS == 1) begin : g_late_value
@@ -95,18 +85,12 @@ module guava_sincos #(
       assign cosine_bits = stage2_cosine_bits;
       assign sine_bits = stage2_sine_bits;
     end
-
-    if (LATE_RANKS == 2) begin : g_select_now
-      assign select_quadrant = quadrant;
-      assign select_swap = octant_odd;
-    end else begin : g_select_late
-      assign select_quadrant = stage1_quadrant;
-      assign select_swap = stage1_swap;
-    end
   endgenerate
 
-  wire [3:0] quadrant_onehot = 4'b0001 << select_quadrant;
-  wire       swap = select_swap;
+  // The selects are decoded from the angle in the first cycle, where the
+  // caller's angle adder leaves time for them (stage-slack report of R37).
+  wire [3:0] quadrant_onehot = 4'b0001 << quadrant;
+  wire       swap = octant_odd;
   wire [3:0] cosine_select;
   wire [3:0] sine_select;
 
@@ -119,12 +103,16 @@ module guava_sincos #(
   assign sine_select[2] = (quadrant_onehot[2] & swap) | (quadrant_onehot[3] & ~swap);
   assign sine_select[3] = (quadrant_onehot[2] & ~swap) | (quadrant_onehot[3] & swap);
 
+  reg [3:0] stage1_cosine_select;
+  reg [3:0] stage1_sine_select;
   reg [3:0] stage2_cosine_select;
   reg [3:0] stage2_sine_select;
 
   always @(posedge clock) begin
-    stage2_cosine_select <= cosine_select;
-    stage2_sine_select <= sine_select;
+    stage1_cosine_select <= cosine_select;
+    stage1_sine_select <= sine_select;
+    stage2_cosine_select <= stage1_cosine_select;
+    stage2_sine_select <= stage1_sine_select;
   end
 
   wire [15:0] positive_cosine = {1'b0, cosine_bits};
