@@ -517,6 +517,7 @@ module guava_capture
 
   // operand selects, one-hot so that no select register drives a wide mux
   reg [NPEAK-1:0] stage0_peak_hot;
+  reg [NPEAK-1:0] stage0_peak_hot_high;
   reg [3:0]       stage0_antenna_hot;
   reg [ITEMS-1:0] stage0_item_hot;
   reg [3:0]       stage0_b_hot;
@@ -534,6 +535,7 @@ module guava_capture
   always @(posedge unit_clock) begin
     for (select_index = 0; select_index < NPEAK; select_index = select_index + 1) begin
       stage0_peak_hot[select_index] <= issue_valid & (peak == select_index[1:0]) & peak_valid[select_index];
+      stage0_peak_hot_high[select_index] <= issue_valid & (peak == select_index[1:0]) & peak_valid[select_index];
     end
     for (select_index = 0; select_index < 4; select_index = select_index + 1) begin
       stage0_antenna_hot[select_index] <= issue_antenna == select_index[1:0];
@@ -575,7 +577,8 @@ module guava_capture
           lane = lane | ({16{item_select[mux_antenna*ITEMS+mux_item]}} & item_value);
         end
       end
-      operand_a = operand_a | ({16{stage0_peak_hot[mux_peak]}} & lane);
+      // a copy of the peak select for each byte: one drove 26 pins in R40
+      operand_a = operand_a | {{8{stage0_peak_hot_high[mux_peak]}} & lane[15:8], {8{stage0_peak_hot[mux_peak]}} & lane[7:0]};
     end
   end
 

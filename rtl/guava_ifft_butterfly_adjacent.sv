@@ -34,8 +34,8 @@ module guava_ifft_butterfly_adjacent (
   wire       rotate_next = position_next[0] & position_next[1];
 
   reg        butterfly_enable;
-  reg [1:0]  swap_real;
-  reg [1:0]  swap_imag;
+  reg [3:0]  swap_real;
+  reg [3:0]  swap_imag;
   reg [1:0]  sum_negate_real;
   reg [1:0]  difference_negate_real;
   reg [31:0] previous;
@@ -43,8 +43,8 @@ module guava_ifft_butterfly_adjacent (
   always @(posedge step_clock) begin
     position <= position_next;
     butterfly_enable <= butterfly_next;
-    swap_real <= {2{rotate_next}};
-    swap_imag <= {2{rotate_next}};
+    swap_real <= {4{rotate_next}};
+    swap_imag <= {4{rotate_next}};
     sum_negate_real <= {2{rotate_next}};
     difference_negate_real <= {2{~rotate_next}};
     previous <= in_data;
@@ -57,10 +57,16 @@ module guava_ifft_butterfly_adjacent (
   wire [15:0] operand_real;
   wire [15:0] operand_imag;
 
-  assign operand_real[7:0] = swap_real[0] ? in_data[23:16] : in_data[7:0];
-  assign operand_real[15:8] = swap_real[1] ? in_data[31:24] : in_data[15:8];
-  assign operand_imag[7:0] = swap_imag[0] ? in_data[7:0] : in_data[23:16];
-  assign operand_imag[15:8] = swap_imag[1] ? in_data[15:8] : in_data[31:24];
+  // one copy of each swap and select for every four or five bits: with two,
+  // the copies drove up to 28 pins in R40
+  assign operand_real[3:0] = swap_real[0] ? in_data[19:16] : in_data[3:0];
+  assign operand_real[7:4] = swap_real[1] ? in_data[23:20] : in_data[7:4];
+  assign operand_real[11:8] = swap_real[2] ? in_data[27:24] : in_data[11:8];
+  assign operand_real[15:12] = swap_real[3] ? in_data[31:28] : in_data[15:12];
+  assign operand_imag[3:0] = swap_imag[0] ? in_data[3:0] : in_data[19:16];
+  assign operand_imag[7:4] = swap_imag[1] ? in_data[7:4] : in_data[23:20];
+  assign operand_imag[11:8] = swap_imag[2] ? in_data[11:8] : in_data[27:24];
+  assign operand_imag[15:12] = swap_imag[3] ? in_data[15:12] : in_data[31:28];
 
   wire [17:0] operand_real_wide = {{2{operand_real[15]}}, operand_real};
   wire [17:0] operand_imag_wide = {{2{operand_imag[15]}}, operand_imag};
@@ -104,8 +110,8 @@ module guava_ifft_butterfly_adjacent (
 
   // give the sum after the second sample and the difference after the next
   reg        stage1_valid;
-  reg [1:0]  stage1_select_real;
-  reg [1:0]  stage1_select_imag;
+  reg [3:0]  stage1_select_real;
+  reg [3:0]  stage1_select_imag;
   reg        stage2_valid;
   reg [31:0] stage2_data;
 
@@ -120,8 +126,8 @@ module guava_ifft_butterfly_adjacent (
   end
 
   always @(posedge clock) begin
-    stage1_select_real <= {2{~butterfly_enable}};
-    stage1_select_imag <= {2{~butterfly_enable}};
+    stage1_select_real <= {4{~butterfly_enable}};
+    stage1_select_imag <= {4{~butterfly_enable}};
   end
 
   wire [15:0] narrow_real;
@@ -130,10 +136,14 @@ module guava_ifft_butterfly_adjacent (
   wire [17:0] selected_real;
   wire [17:0] selected_imag;
 
-  assign selected_real[8:0] = stage1_select_real[0] ? stage1_difference_real[8:0] : stage1_sum_real[8:0];
-  assign selected_real[17:9] = stage1_select_real[1] ? stage1_difference_real[17:9] : stage1_sum_real[17:9];
-  assign selected_imag[8:0] = stage1_select_imag[0] ? stage1_difference_imag[8:0] : stage1_sum_imag[8:0];
-  assign selected_imag[17:9] = stage1_select_imag[1] ? stage1_difference_imag[17:9] : stage1_sum_imag[17:9];
+  assign selected_real[4:0] = stage1_select_real[0] ? stage1_difference_real[4:0] : stage1_sum_real[4:0];
+  assign selected_real[8:5] = stage1_select_real[1] ? stage1_difference_real[8:5] : stage1_sum_real[8:5];
+  assign selected_real[13:9] = stage1_select_real[2] ? stage1_difference_real[13:9] : stage1_sum_real[13:9];
+  assign selected_real[17:14] = stage1_select_real[3] ? stage1_difference_real[17:14] : stage1_sum_real[17:14];
+  assign selected_imag[4:0] = stage1_select_imag[0] ? stage1_difference_imag[4:0] : stage1_sum_imag[4:0];
+  assign selected_imag[8:5] = stage1_select_imag[1] ? stage1_difference_imag[8:5] : stage1_sum_imag[8:5];
+  assign selected_imag[13:9] = stage1_select_imag[2] ? stage1_difference_imag[13:9] : stage1_sum_imag[13:9];
+  assign selected_imag[17:14] = stage1_select_imag[3] ? stage1_difference_imag[17:14] : stage1_sum_imag[17:14];
 
   guava_ifft_narrow u_narrow_real (
     .value  (selected_real),
