@@ -63,7 +63,8 @@ step cases bash -c "python3 model/cases.py $build/ci/cases && diff -r -x README.
 step signoff_function signoff run signoff/guava_prach.toml --only lock,design,bench,coverage,mutants --out $build/signoff/ci_function -j 8
 
 # flow through placement, its gates and sign-off's early checks
-step flow make place flow-gates
+step flow make place
+step floorplan_gates make flow-gates
 step early make flow-early
 
 # equivalence of the placed netlist with the RTL
