@@ -139,6 +139,84 @@ the twiddle's data delay shortened by a cycle to match, could bring them
 in. No such change was tried. The butterflies' rounding stages move by 20
 to 40 ps between layouts and lay in the window in R26.
 
+Stage slack and fanout, R36 to R41
+----------------------------------
+
+R35's stage-slack report was the reason for an RTL change (see the RTL
+freeze in the README). Each run below took the RTL of its commit through
+the whole flow, from synthesis to fill, and was judged by the project's
+checks after routing on the slow corner's extraction
+(``make flow-final-checks``): the stage-slack window over the judged
+groups, and the register fanout target of at most 24 sinks counted through
+buffers.
+
+=====  ====================================================  ==================================  ==================
+Run    Change                                                Stage slack after routing           Fanout
+=====  ====================================================  ==================================  ==================
+R35    (S8)                                                  7 of 54 over, 28.6 to 540.2 ps      24, pass
+R36    twiddle table ranks moved behind their results        all 53 in, 23.4 to 218.8 ps         31, 3 over
+R37    select and pass copies; leakage recovery, no wires    9 of 53 under, down to -130.2 ps    24, pass
+R38    R37 with the recovery on extracted wires              1 of 53 over (273.4 ps)             24, pass
+R39    sine and cosine select decode in the first cycle      all 53 in, 20.9 to 200.0 ps         70, 6 over
+R40    R39 with the capture's select products kept           all 53 in, 23.1 to 187.8 ps         28, 3 over
+R41    R40 with butterfly and capture select copies          all 58 in, 33.2 to 178.3 ps         24, pass
+=====  ====================================================  ==================================  ==================
+
+The twiddle tables. The sine and cosine columns of ``u_ifft.u_twiddle0``
+and ``u_twiddle1`` (395 to 540 ps in R35) decode 256 and 64 angles, which
+fill little of a cycle, and their index registers had 490 to 758 ps as
+well. A threshold-voltage recovery could not help: the table cells were
+already RVT, the slowest flavour the flow uses. ``guava_sincos`` now takes
+``LATE_RANKS``: with 1 the fold and the table share the first cycle, with
+2 the select joins them, and the ranks so freed carry the result, so the
+latency stays three cycles and no other unit or the model changes. Pair 0
+takes 1 and pair 1 takes 2; pairs 2 and 3 decode at most four angle bits,
+are not judged, and keep the old arrangement. R36 brought every twiddle
+group into the window.
+
+Fanout. Each new synthesis folds the register selects into other gates in
+its own way, and the RTL's copies left some registers at 21 to 24 sinks.
+R36 took ``u_registers.selected[5]`` to 31 pins through gates that take it
+on two inputs, R39 the capture's ``stage0_antenna_hot[1]`` to 70, R40 the
+adjacent butterfly's selects to 28. Each was answered where it arose: one
+select copy for each byte of the register read word and one pass flag for
+each half of a subtrahend (R37), the capture's select products as a kept
+wire (R40), and four copies of the adjacent butterfly's swaps and selects
+and one peak select for each byte of the capture's operand (R41).
+
+The leakage recovery. A new stage after the repair on the routes
+(``flow/recover.tcl``) moves each logic cell one threshold-voltage flavour
+up, SLVT to LVT or LVT to RVT, where every path through it keeps 150 ps of
+setup slack at the slow corner, in rounds from a guard of 300 ps down to
+none, and takes back a swap that leaves its cell below the floor. Flavours
+share footprint and pins, so the routes stand. In R37 the stage read slack
+on wires without parasitics, since the place-and-route tool hands an
+extraction to its timer only when asked (the hook ``flow_extract`` in
+``tools/hooks.tcl`` now asks): it kept 6,270 swaps and left nine judged
+groups below zero, down to -130.2 ps. On extracted wires (R38) it kept
+2,348 steps and took the SLVT cells from 6,051 to 5,090; in R41, 2,452
+steps, 5,211 to 4,292, with the flow's worst setup slack of 33.1 ps
+unchanged. The butterfly rounding stages that ended R35 at 251 to 270 ps
+lie at or under 178 ps since R36.
+
+The canceller's sincos. R38's one group over the window was the quadrant
+and octant registers of the canceller's sincos (stage 1, 273.4 ps), behind
+the top bits of the phase adder, whose lower bits go on through the fold
+to the index registers at 34 to 110 ps; the recovery could slow none of
+the cells that the two share. Moving the one-hot select decode ahead of
+those registers (R39) took the group to 105.1 ps, and the fanout copies
+above then closed both targets together in R41. In R41 five stage-1 groups
+of the rotator's sincos count as judged, since R41's synthesis put four or
+more adder cells into their cones, where R38's put one; they end at 45 to
+178 ps. The whole report of R41, every group by unit and stage, is
+``stage_slack_R41.txt`` beside this record, written by S11's run of the
+check.
+
+R41's global route leaves 441 tracks over the adjusted capacity, against
+208 to 285 in R35 to R40; its clock tree stage placed 9,712 hold buffers
+(4,599 in R39), most at the memories' input pins, which crowd the same
+edges as before. The detailed router closes with no marker.
+
 Not checked here
 ----------------
 

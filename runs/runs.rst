@@ -43,6 +43,12 @@ R32    (none)    global route         --          --        --        296   not 
 R33    ccaa70c   GDS                  +22.3       0         +10.0     285   0         112 k  16,995      R29 and lines by strap centre; S7
 R34    (none)    GDS                  +22.3       0         +10.0     285   0         112 k  16,995      M8 straps cleared from macro channels
 R35    2d8cc25   GDS                  +22.3       0         +10.0     285   0         112 k  16,995      lines end past the halo; S8
+R36    35588d5   fill                 +22.2       0         +10.0     247   0         110 k  16,464      twiddle ranks moved; 3 registers over 24
+R37    2efc239   fill                 +27.6       0         +10.0     253   0         110 k  16,624      recovery on unextracted wires; -130 ps
+R38    4460c63   GDS                  +27.6       0         +10.0     253   0         110 k  16,624      R37, recovery on extraction; S10 stopped
+R39    adeda05   fill                 +18.7       0         +10.0     208   0         111 k  16,674      select decode moved; 6 registers over 24
+R40    79bb699   fill                 +19.0       0         +10.0     243   0         111 k  16,608      capture products kept; 3 registers over
+R41    d001c99   GDS                  +29.7       0         +10.0     441   0         113 k  16,738      butterfly and capture copies; S11
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed, and R28 to R32 and R34 on settings
