@@ -60,8 +60,8 @@ the runs that decided something.
 * `Trial placement <trial_placement.rst>`_ (R7 to R12)
 * `Clock tree and global route <clock_tree.rst>`_ (R13)
 * `Routing <routing.rst>`_ (R14 to R26)
-* `Closure <closure.rst>`_ (R27 to R35: static drop, overflow, stage slack)
-* `Sign-off <signoff.rst>`_ (S1 to S8, on R21, R22, R24, R26, R27, R33 and R35)
+* `Closure <closure.rst>`_ (R27 to R41: static drop, overflow, stage slack, fanout, leakage recovery)
+* `Sign-off <signoff.rst>`_ (S1 to S11, on R21, R22, R24, R26, R27, R33, R35, R38 and R41)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
 of R12 rebuilt from scratch: the same worst slack (+23.14 ps), die
@@ -105,3 +105,14 @@ placed design failed as the listed miss, in 17 minutes::
 
    ci: failed: none
    16 passed, 0 failed, 1 listed misses
+
+CI-9 is ``make ci`` on a clean clone of commit aaa1996, the code of R41,
+the first with the layout through fill and the checks after routing in CI
+(25 minutes). Eighteen steps passed, the routed checks (fanout and the
+stage-slack window among them) and the stage-slack check on a narrowed
+window among them; one failed, the floorplan gate, on the starting
+utilization of the frozen outline (55.34% against 56%, see the pending
+list), which then became a step of its own, listed as open::
+
+   ci: failed: flow
+   18 passed, 1 failed, 0 listed misses

@@ -1,11 +1,12 @@
 Sign-off
 ========
 
-Nine sign-off runs judged the routed layouts. Each is ``signoff run
+Eleven sign-off runs judged the routed layouts. Each is ``signoff run
 signoff/guava_prach.toml`` with four jobs, from the project's root, some
-with ``--only``. S4 to S8 are whole runs; S6 to S8 ran under ``make
-signoff`` on a clean clone of their commit, which rebuilt the layout from
-the RTL first. The README's figures are S8's, on R35.
+with ``--only``. S4 to S11 are whole runs (S10 stopped); S6 to S8, S10 and
+S11 ran under ``make signoff`` on a clean clone of their commit, which
+rebuilt the layout from the RTL first. The README's figures are S11's, on
+R41.
 
 =====  ======  ==================================================  =================================================
 Run    Layout  Checks                                              Result
@@ -19,6 +20,8 @@ S6     R27     all, with ``--record``                              voided, see b
 S7     R33     all                                                 stopped after 25 checks; crossings failed
 S8     R35     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 51 minutes
 S9     R35     all, with ``--release``                             SIGNOFF FAIL, power and ir, 94 minutes
+S10    R38     all, with ``--record``                              stopped after 14 checks; crossings failed
+S11    R41     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 66 minutes
 =====  ======  ==================================================  =================================================
 
 S1: shift mode and port buffers
@@ -327,3 +330,116 @@ check passed, and the record check found S8's figures in
    SIGNOFF FAIL guava_prach (not signed off): 26 passed; failed: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The other 22 checks passed with the same items as in S8.
+
+S10
+---
+
+S10 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+2661790, the code of R38. It rebuilt R38 and ran the project's checks: the
+stage-slack check failed on one group (the canceller's sincos stage 1 at
+273.4 ps), and the others passed. Sign-off passed 13 checks (size,
+structure, placement, design, equivalence, grid, LVS, coverage, parasitics,
+electrical, slack, corners, bench) and failed the crossing check on the
+scan chain that ends on ``u_bridge.hold_address[13]``, which the scan-out
+entry did not list. It was stopped once R41 had closed the stage-slack
+window, and its record of ``runs/signoff.csv`` was not kept.
+
+S11
+---
+
+S11 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+aaa1996, the code of R41 with the scan-out crossing entry for its chain
+ends. It rebuilt R41 from the RTL in about 20 minutes, ran the project's
+checks, the view check and the scan shift, then sign-off (50 minutes with
+four jobs) and the own drop check; 66 minutes in all. Sign-off passed 25
+checks, and power and ir are open as the tool rows of ``signoff/pending``
+(tried again with signoff 1.6d, with the same stop). Its verdict lines::
+
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  placement    4 of 4 items passed, 84 s
+   PASS  grid         7 of 7 items passed, 128 s
+   PASS  design       14 of 14 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 491 s
+   PASS  lvs          7 of 7 items passed, 505 s
+   PASS  crossings    7 of 7 items passed, 535 s
+   PASS  parasitics   3 of 3 items passed, 753 s
+   PASS  electrical   13 of 13 items passed, 753 s
+   PASS  slack        42 of 42 items passed, 758 s
+   PASS  corners      11 of 11 items passed, 758 s
+   PASS  bench        16 of 16 items passed, 972 s
+   PASS  coverage     3 of 3 items passed, 979 s
+   OPEN  ir           0 of 1 items passed, 1348 s
+   OPEN  power        0 of 1 items passed, 1348 s
+   PASS  macros       19 of 19 items passed, 1520 s
+   PASS  exceptions   3 of 3 items passed, 1588 s
+   PASS  constrained  19 of 19 items passed, 1589 s
+   PASS  clocks       16 of 16 items passed, 1590 s
+   PASS  sdc          21 of 21 items passed, 1590 s
+   PASS  routing      6 of 6 items passed, 1924 s
+   PASS  rtl          7 of 7 items passed, 2220 s
+   PASS  gatesim      24 of 24 items passed, 2381 s
+   PASS  drc          3 of 3 items passed, 2754 s
+   PASS  mutants      2 of 2 items passed, 2986 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF OPEN guava_prach (not signed off): 25 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The rtl check notes that 2,112 of 65,411 compare points, in the
+canceller's product stage 5, rest on 20,000 random cycles rather than a
+proof; the check passes with that note. The project's own checks in the
+same run all passed: utilization (59.22% with taps), SLVT share (4.0%),
+register fanout (at most 24), the stage-slack window (58 judged groups,
+33.2 to 178.3 ps), the stage-slack check failing on its narrowed window,
+the clock report at three corners, the view check, the scan shift through
+all eight chains (and its cut chain failing alone) and the own drop check,
+on the instance table that the power check wrote::
+
+   pass  VDD: worst static drop 15.0 mV, 2.15% of 0.70 V (at most 3.0%), at u_ifft.u_delay256.u_ram (209.8300, 151.8240)
+   pass  VSS: worst static drop 16.5 mV, 2.35% of 0.70 V (at most 3.0%), at u_ifft.u_delay64.u_ram (236.5500, 154.3680)
+
+=============================  ===================================  =========
+Figure (S11, R41)              Value                                Limit
+=============================  ===================================  =========
+Setup slack, SS, functional    +42.7 ps (TT +179.1, FF +234.5)      >= 0
+Hold slack                     +7.7 ps at FF (TT +11.6, SS +16.7)   >= 0
+Setup slack, SS, shift         +4,835 ps                            >= 0
+Clock arrival, core_clk        286.0 ps at SS (TT 211.7, FF 169.7)
+Clock skew (sign-off's)        56.6 ps; port skew 15.8 ps
+Clock slew at TT               30.1 ps                              <= 60 ps
+Power at the workload          56.7 mW (memories 38.6 mW),
+                               from the instance table
+Static drop (own check)        2.15% (VDD), 2.35% (VSS)             <= 3%
+Router markers                 0                                    0
+DRC markers beyond stock       0 (167,543 in stock rules)           0
+Synthesized, placed cells      89,886; 106,879
+Utilization                    59.22%
+Coverage                       99.8% lines, 98.7% branches          90%
+Mutants                        93.3%, 90.0% in control              85%, 70%
+=============================  ===================================  =========
+
+Each memory's power in the instance table, against the specification's
+assumption for the drop:
+
+========================  ====================  ==========  ==========
+Memory                    Type                  Power (mW)  Assumed
+========================  ====================  ==========  ==========
+u_ifft.u_delay128.u_ram   fakeregfile_128x64    5.851       2
+u_ifft.u_delay256.u_ram   fakeregfile_128x64    5.864       2
+u_ifft.u_delay64.u_ram    fakeregfile_64x64     5.851       2
+u_ifft.u_delay512.u_ram   fakeram_256x64        3.005       3
+u_profile.u_ram           fakeram_256x64        3.004       3
+u_residual0.u_ram         fakeram_256x128       2.9996      3
+u_residual1.u_ram         fakeram_256x128       2.9986      3
+u_residual2.u_ram         fakeram_256x128       2.994       3
+u_residual3.u_ram         fakeram_256x128       2.993       3
+u_roots.u_ram             fakeram_256x128       2.999       3
+========================  ====================  ==========  ==========
+
+Five single-port memories draw up to 0.23% less than the 3 mW that the
+specification assumes (four in S8). The logic took 18.1 mW (18.6 mW in
+S8), and its leakage 0.125 mW (0.149 mW), after the leakage recovery; the
+memories' leakage is most of the 1.41 mW of leakage in all.
+
+The release bars were not run on R41: S9 showed on R35 that they fail on
+the power and drop checks while those stop on the memory powers of 0 mW,
+and nothing in R41 changes that.
