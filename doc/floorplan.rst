@@ -401,3 +401,12 @@ Other              ~180    port buffers, reset synchronizers, six macros
 =================  ======  ========================================================
 
 This is 57% over the 58,000 cells that the plan estimated.
+
+The RTL changes after the freeze for the stage-slack window and the fanout
+target (see the README, RTL freeze) brought the synthesis of R41 (S11) to
+89,886 cells by sign-off's count: u_canceller 38,713, u_ifft 26,653,
+u_rotator 7,497, u_capture 4,609, u_search 3,435, u_power 2,802, u_detect
+1,712, u_bank_select 1,651, u_registers 1,432, u_ingest 508, u_sequencer
+424 and u_bridge 280, from the synthesis's own table. Its cells cover 15,197 µm² against 15,487 µm² in
+R35, so that cells and macros fill 55.34% of the frozen core at the
+floorplan.

@@ -10,68 +10,86 @@ core clock of 1.0625 GHz (941 ps) at SS, 0.63 V and 100 C.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run R35 (`make final`, then
+The picture shows the routed layout of run R41 (`make final`, then
 `make pictures`): the ten memories along the north edge, the logic below
 them, tones in on the west edge and detections out on the east edge. The
 global route's overflow against its adjusted capacity is mapped in
 [doc/images/congestion.png](doc/images/congestion.png).
 
-**Release 1.0 is commit `63cb3d0`, and it is not signed off.** S8, `make
-signoff` on a clean clone of that commit, rebuilt the layout R35 from the
-RTL and ended SIGNOFF OPEN: 25 checks passed, timing in both modes at SS,
-TT and FF, DRC and LVS among them, and two are open, sign-off's power and
-static drop checks, which stop on the specification's memory powers of 0 mW
-(tool rows in `signoff/pending`). The release run S9 on the same clone
-ended SIGNOFF FAIL on the same two checks, since the release bars take no
-pending row. The project's own drop check, which stands in for sign-off's,
-reads 2.15% on VDD and 2.35% on VSS. Two of the project's own rules are
-open as well: the stage-slack window and the global route overflow (see
-Status). The routed layout, its GDS and the hand-off views are rebuilt
-from the committed files by `make final gds handoff`; `make signoff` also
-runs the project's checks and sign-off. The integration notes for the SoC are in
+**The design is not signed off.** S11, `make signoff` on a clean clone of
+commit `aaa1996`, rebuilt the layout R41 from the RTL and ended SIGNOFF
+OPEN: 25 checks passed, timing in both modes at SS, TT and FF, DRC and LVS
+among them, and two are open, sign-off's power and static drop checks,
+which stop on the specification's memory powers of 0 mW (tool rows in
+`signoff/pending`, tried again with signoff 1.6d). The project's own drop
+check, which stands in for sign-off's, reads 2.15% on VDD and 2.35% on VSS.
+Two of the project's own rules are open as well: the global route overflow
+and the starting utilization of the frozen outline (see Status). The
+stage-slack window and the fanout target now pass together. The routed
+layout, its GDS and the hand-off views are rebuilt from the committed files
+by `make final gds handoff`; `make signoff` also runs the project's checks
+and sign-off. The integration notes for the SoC are in
 [doc/integration.rst](doc/integration.rst).
+
+Release 1.0 is commit `63cb3d0` (layout R35, sign-off S8 and the release
+run S9). The main line has moved on from it by the RTL changes and the
+leakage recovery below, and no release run was made on R41 (see
+[runs/signoff.rst](runs/signoff.rst)).
 
 ## RTL freeze
 
-The RTL is frozen at commit `678f1f7`. At that commit, cells and macros
+The RTL was frozen at commit `678f1f7`. At that commit, cells and macros
 fill 56% of a core of 265.302 × 166.320 µm (616 rows of 4,913 sites), and
 the die is 269.622 × 170.640 µm, 46,008 µm², at 1.58 to 1. The outline is
 fixed in `flow/settings.tcl` and rebuilt R24's layout byte for byte (R25).
 From the freeze on, CI runs coverage and mutants on every landing, and an
 RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+in its commit. Five changes have had one since:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `35588d5` | The twiddle tables' register ranks moved behind their results | R35's stage-slack report: table columns at 395 to 540 ps |
+| `d588ff2` | Register selects copied by byte, the canceller's pass flag by half word | R36's fanout report: three registers at 26 to 31 sinks |
+| `79bb699` | The sine and cosine select decode in the first cycle; the capture's select products kept | R38's stage-slack report (273.4 ps) and R39's fanout report (70 sinks) |
+| `d001c99` | The adjacent butterfly's swaps and selects copied by nibble, the capture's peak select by byte | R40's fanout report: three registers at 26 to 28 sinks |
+
+(`adeda05`, the decode alone, was taken back by `bd7bc15` when R39 missed
+the fanout target.) The latency of every unit stayed as it was, and the
+model and the cases did not change. Together the changes took 1.9% of the
+netlist's cell area out, so cells and macros now fill 55.34% of the frozen
+core at the floorplan, which the floorplan gate lists as open.
 
 ## Targets and results
 
-The figures come from S8, `make signoff` on a clean clone of commit
-`63cb3d0`, which rebuilt the layout R35 from the RTL and then ran every
+The figures come from S11, `make signoff` on a clean clone of commit
+`aaa1996`, which rebuilt the layout R41 from the RTL and then ran every
 sign-off check, and from the project's own checks in the same run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 after routing | +34.9 ps at SS (+170.5 ps at TT, +227.8 ps at FF) in the functional mode, +4,808 ps at SS in shift | S8 |
-| Hold | no violation at any corner | +8.1 ps at FF (+12.5 ps at TT, +21.6 ps at SS) | S8 |
-| Clocks, slew at TT | built trees, clock-pin slew at most 60 ps | pass, 16 of 16; clock-pin slew 34.4 ps, skew 46.0 ps (sign-off's), port skew 23.5 ps | S8 |
-| Clock latency and skew (own script) | recorded at every corner | `core_clk` 245.1 to 337.9 ps at SS, 180.6 to 252.4 ps at TT, 142.5 to 208.0 ps at FF; `cfg_clk` 141.8 to 166.1 ps at SS | S8 |
-| Occasion throughput | at most 70,000 cycles | 65,620 cycles (`FIGURE occasion_cycles`) | S8 |
-| Testbench, gate simulation | every run passes on RTL and both netlists | 12 of 12 runs pass on RTL; gate simulation 24 of 24 on the synthesized and final netlists; `time_domain` passes in CI's bench step | S8, CI-8 |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | S8 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | S8 |
-| Equivalence, RTL | final netlist equal to synthesis and to the RTL | equiv 6 of 6 and rtl 7 of 7 pass | S8 |
-| Crossings, structure | every crossing listed, no unlisted latch or loop | crossings 7 of 7 (99 crossings), structure 7 of 7 (4 lockup latches listed) | S8 |
-| Register fanout | at most 24 sinks after routing | at most 24 | S8 |
-| Stage slack window | 0 to 250 ps after routing, on stages with adder, multiplier or table logic | **47 of 54 judged groups in the window, 7 over (open)**: judged groups from 28.6 to 207.1 ps in `u_rotator`, 30.1 to 540.2 ps in `u_ifft` and 32.0 to 240.5 ps in `u_canceller`; over are the twiddle table columns (395 to 540 ps) and three butterfly rounding stages (251 to 270 ps); every group in [runs/stage_slack_R35.txt](runs/stage_slack_R35.txt) | S8 |
-| SLVT share | at most 25% of cells | 6.0% | S8 |
-| Utilization | 56% at the start | 56.00% at the floorplan, 59.20% after routing (59.58% with taps) | S8 |
-| Layers | signals on M1 to M7, power on M8 and M9 | routing 6 of 6 pass: no router marker, open or short, no signal above M7 | S8 |
-| Global route overflow | none before detailed routing | **285 tracks over the adjusted capacity (open)**, none short of tracks; detailed routing closes with no marker | R35 |
-| Static IR drop | at most 3% a rail | **sign-off's check stops on 0 mW memories (open, tool row)**; the own check reads 2.15% on VDD (at `u_ifft.u_delay256`) and 2.35% on VSS (at `u_ifft.u_delay64`), at most 1.27% in the logic | S8 |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | DRC 3 of 3 and LVS 7 of 7 pass; 167,231 markers in 24 rules that stock blocks break too; memories taken as LEF black boxes | S8 |
-| Power at the workload | reported | 57.2 mW at TT, from the power check's instance table (the check itself stops, open, tool row): memories 38.6 mW of Liberty power, logic 18.6 mW, leakage 1.44 mW | S8 |
-| Cells | about 91,000 planned (limits) | 91,284 synthesized (NPEAK = 2), 106,645 placed after routing | S8 |
-| Die area | at most 46,009 µm² | 46,008 µm² | S8 |
-| Scan | eight chains, shift simulation through every chain | 8 of 8 chains shift bit for bit on the final netlist; a cut chain fails alone | S8 |
-| Hand-off views | six kinds, checked against the floorplan and the budgets | all six built; `make check-views` passes, least arc margin 40.3 ps at SS and 6.5 ps at FF | S8 |
+| Core clock, setup at SS | 941 ps, slack >= 0 after routing | +42.7 ps at SS (+179.1 ps at TT, +234.5 ps at FF) in the functional mode, +4,835 ps at SS in shift | S11 |
+| Hold | no violation at any corner | +7.7 ps at FF (+11.6 ps at TT, +16.7 ps at SS) | S11 |
+| Clocks, slew at TT | built trees, clock-pin slew at most 60 ps | pass, 16 of 16; clock-pin slew 30.1 ps, skew 56.6 ps (sign-off's), port skew 15.8 ps | S11 |
+| Clock latency and skew (own script) | recorded at every corner | `core_clk` 245.5 to 351.4 ps at SS, 182.3 to 264.8 ps at TT, 146.9 to 215.7 ps at FF; `cfg_clk` 137.0 to 164.2 ps at SS | S11 |
+| Occasion throughput | at most 70,000 cycles | 65,620 cycles (`FIGURE occasion_cycles`) | S11 |
+| Testbench, gate simulation | every run passes on RTL and both netlists | 12 of 12 runs pass on RTL; gate simulation 24 of 24 on the synthesized and final netlists; `time_domain` passes in CI's bench step | S11, CI-9 |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | S11 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | S11 |
+| Equivalence, RTL | final netlist equal to synthesis and to the RTL | equiv 6 of 6 and rtl 7 of 7 pass (2,112 of 65,411 compare points on 20,000 random cycles, noted by the check) | S11 |
+| Crossings, structure | every crossing listed, no unlisted latch or loop | crossings 7 of 7 (99 crossings), structure 7 of 7 (4 lockup latches listed) | S11 |
+| Register fanout | at most 24 sinks after routing | at most 24 | S11 |
+| Stage slack window | 0 to 250 ps after routing, on stages with adder, multiplier or table logic | all 58 judged groups in the window: 45.2 to 178.3 ps in `u_rotator`, 33.2 to 163.1 ps in `u_ifft`, 38.0 to 154.9 ps in `u_canceller`; every group in [runs/stage_slack_R41.txt](runs/stage_slack_R41.txt) | S11 |
+| SLVT share | at most 25% of cells | 4.0% | S11 |
+| Utilization | 56% at the start | **55.34% at the floorplan (open)**, on the frozen outline; 58.83% after routing (59.22% with taps) | S11, CI-9 |
+| Layers | signals on M1 to M7, power on M8 and M9 | routing 6 of 6 pass: no router marker, open or short, no signal above M7 | S11 |
+| Global route overflow | none before detailed routing | **441 tracks over the adjusted capacity (open)**, none short of tracks; detailed routing closes with no marker | R41 |
+| Static IR drop | at most 3% a rail | **sign-off's check stops on 0 mW memories (open, tool row)**; the own check reads 2.15% on VDD (at `u_ifft.u_delay256`) and 2.35% on VSS (at `u_ifft.u_delay64`), at most 1.24% in the logic | S11 |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | DRC 3 of 3 and LVS 7 of 7 pass; 167,543 markers in 24 rules that stock blocks break too; memories taken as LEF black boxes | S11 |
+| Power at the workload | reported | 56.7 mW at TT, from the power check's instance table (the check itself stops, open, tool row): memories 38.6 mW of Liberty power, logic 18.1 mW, leakage 1.41 mW (0.13 mW of it in the logic) | S11 |
+| Cells | about 91,000 planned (limits) | 89,886 synthesized (NPEAK = 2), 106,879 placed after routing | S11 |
+| Die area | at most 46,009 µm² | 46,008 µm² | S11 |
+| Scan | eight chains, shift simulation through every chain | 8 of 8 chains shift bit for bit on the final netlist; a cut chain fails alone | S11 |
+| Hand-off views | six kinds, checked against the floorplan and the budgets | all six built; `make check-views` passes, least arc margin 28.9 ps at SS and 0.0 ps at FF (the output hold of `scan_out[5]`, exactly at its budget) | S11 |
 
 ## Status
 
@@ -84,47 +102,50 @@ Closed:
   thirteenth, `time_domain`, builds mirror preambles from the time-domain
   root sequence and runs in CI.
 * The layout from RTL to GDS by one command (`make final gds`), with scan,
-  clock trees for both clocks, routing on M2 to M7, fill, the M8/M9 mesh
-  with M8 lines over the memories, and the hand-off views (`make handoff`)
-  with their check (`make check-views`).
-* Sign-off in both modes at SS, TT and FF on the routed layout: timing, clocks, electrical, constraints, equivalence with synthesis and the RTL, crossings, structure, placement, macros, grid, routing, DRC, LVS, coverage and mutants (S8).
+  clock trees for both clocks, routing on M2 to M7, a leakage recovery by
+  threshold-voltage swaps on the routes, fill, the M8/M9 mesh with M8
+  lines over the memories, and the hand-off views (`make handoff`) with
+  their check (`make check-views`).
+* Sign-off in both modes at SS, TT and FF on the routed layout: timing, clocks, electrical, constraints, equivalence with synthesis and the RTL, crossings, structure, placement, macros, grid, routing, DRC, LVS, coverage and mutants (S11).
 * The static drop under 3% on both rails, by the project's own check (see
   the open tool rows below).
-* The project's own checks after routing: register fanout, SLVT share,
-  utilization, clock latency and skew at three corners, and the scan shift
-  simulation through every chain.
+* The project's own checks after routing: the stage-slack window (58
+  judged groups in it), register fanout, SLVT share, utilization after
+  routing, clock latency and skew at three corners, and the scan shift
+  simulation through every chain (S11, and in CI since CI-9).
 
 Open, each with its figure in `signoff/pending`:
 
 * Sign-off's power and drop checks (tool rows): with the locked limits'
   memory powers of 0 mW, both stop before they judge, with "must be a
-  macro of the layout, with a power above zero". The project's own drop
-  check (`make flow-static-drop`) stands in for the drop: 2.15% on VDD and 2.35% on VSS in S8 on
-  S8's instance powers. The power check writes its instance table first,
-  and the power above is read from it. Run on scratch copies of the limits
-  with 0.001 mW a memory, sign-off's drop check read 2.38% on VDD and 2.54%
-  on VSS on R35.
-* Four memories draw slightly less than the 3 mW that the specification
-  assumes for a single-port memory: `u_residual1` 3.000, `u_residual2`
-  2.996, `u_residual3` 2.993 and `u_roots` 2.998 mW in S8's table. The
-  others are at or above their assumption (3.0 mW single-port, 5.85 mW
-  two-port against 2 mW).
-* The stage-slack window (own check): 7 of 54 judged groups over 250 ps
-  in R35, the twiddle table columns of `u_ifft.u_twiddle0` and
-  `u_twiddle1` (395 to 540 ps) and the rounding stage 2 of three
-  butterflies (251 to 270 ps); no RTL change was tried. See
-  [runs/closure.rst](runs/closure.rst).
-* Global route overflow: 285 tracks over the adjusted capacity in R35,
-  none short of physical tracks, under and beside the residual banks. R26
-  left 231; five further tries in R28 to R32 left 285 to 365, and detailed
-  routing closes with no marker.
+  macro of the layout, with a power above zero", also with signoff 1.6d.
+  The project's own drop check (`make flow-static-drop`) stands in for the
+  drop: 2.15% on VDD and 2.35% on VSS in S11, on S11's instance powers.
+  The power check writes its instance table first, and the power above is
+  read from it. Run on scratch copies of the limits with 0.001 mW a memory,
+  sign-off's drop check read 2.38% on VDD and 2.54% on VSS on R35 (not
+  repeated on R41).
+* Five memories draw slightly less than the 3 mW that the specification
+  assumes for a single-port memory: `u_residual0` 2.9996, `u_residual1`
+  2.9986, `u_residual2` 2.994, `u_residual3` 2.993 and `u_roots` 2.999 mW
+  in S11's table. The others are at or above their assumption (3.0 mW
+  single-port, 5.85 mW two-port against 2 mW).
+* Global route overflow: 441 tracks over the adjusted capacity in R41,
+  none short of physical tracks, at the pin edges of the residual banks,
+  where the hold buffers at the memories' inputs crowd (9,712 in R41).
+  R26 left 231 and R35 285; five tries in R28 to R32 left 285 to 365, and
+  detailed routing closes with no marker in every run since R33.
+* The starting utilization: the RTL changes for the stage-slack window and
+  the fanout target took 1.9% of the netlist's cell area out, and on the
+  frozen outline cells and macros fill 55.34% of the core at the
+  floorplan, against 56% within half a point (the floorplan gate in CI).
 * The memory clock pins stay sinks of the tree builder rather than leaves
   of the register tree, because hanging them on the register tree gave
   more hold buffers in three trials (run R13).
-* Release: the release run S9 (`signoff run --release` on the same clone
-  as S8) ended SIGNOFF FAIL: 26 checks passed, the record check among
-  them, and power and ir failed, since the release bars take no pending
-  row and both checks stop on the memory powers of 0 mW.
+* Release: no release run was made on R41. The release run S9 on R35
+  ended SIGNOFF FAIL on the power and drop checks alone, since the release
+  bars take no pending row and both checks stop on the memory powers of
+  0 mW.
 
 Known weaknesses, found by reading and by the tests:
 
@@ -150,17 +171,29 @@ Known weaknesses, found by reading and by the tests:
   simulation runs without delays; only sign-off's shift mode times them at
   the shift clock.
 * The flow's own timing after fill reads one extraction for both corners
-  and is only a quick look; sign-off's timing decides.
+  and is only a quick look; sign-off's timing decides. The leakage
+  recovery keeps its 150 ps floor by the flow's extraction, not by
+  sign-off's.
+* The register fanout target has little room: many registers end at 21
+  to 24 sinks, and each synthesis folds the selects into other gates in
+  its own way, so that R36, R39 and R40 each broke the target on
+  registers that their RTL change had not touched. An RTL change anywhere
+  can move them over again.
+* Which stage groups the stage-slack check judges follows the synthesis:
+  five stage-1 groups of the rotator's sincos count as arithmetic in R41
+  only (45 to 178 ps, in the window).
+* The hand-off views meet the output hold budget of `scan_out[5]` at FF
+  with no margin (0.0 ps, S11).
 
-Figures come from these runs (see [runs/runs.rst](runs/runs.rst)). R35 is
-the flow on commit `2d8cc25`; S8 rebuilt it from a clean clone of
-`63cb3d0` (the same flow files) and judged it, and S9 is the release run
-on that clone; CI-8 is `make ci` on a clean clone of commit `63cb3d0`.
-Later commits change only the documents, the run records, the pictures
-and the pending list. The closure
-work is in [runs/closure.rst](runs/closure.rst), the routing work in
-[runs/routing.rst](runs/routing.rst) and the sign-off runs in
-[runs/signoff.rst](runs/signoff.rst).
+Figures come from these runs (see [runs/runs.rst](runs/runs.rst)). R41 is
+the flow on the RTL of commit `d001c99` with the flow files of `4460c63`;
+S11 rebuilt it from a clean clone of `aaa1996` (the same RTL and flow
+files, and the scan-out crossing entry for R41's chain ends) and judged
+it; CI-9 is `make ci` on a clean clone of `aaa1996`. Later commits change
+only CI's steps, the documents, the run records, the pictures and the
+pending list. The closure work is in [runs/closure.rst](runs/closure.rst),
+the routing work in [runs/routing.rst](runs/routing.rst) and the sign-off
+runs in [runs/signoff.rst](runs/signoff.rst).
 
 The size. The first full synthesis at `NPEAK` = 2 gave 91,294 cells against
 the plan's 58,000 (design review DR-10). `NPEAK` = 3 adds about 12,700
@@ -168,8 +201,8 @@ cells a peak in the canceller, and `NPEAK` = 1 would take an occasion to
 about 85,000 cycles by the architecture's estimate, over its limit, so
 `NPEAK` stays 2, the setting nearest the planned size, and the planned
 size is corrected to about 91,000 cells. The cells of each unit are in
-[doc/floorplan.rst](doc/floorplan.rst); the canceller (38,940) and the IFFT
-(27,833) are most of them.
+[doc/floorplan.rst](doc/floorplan.rst); the canceller (38,713 in R41) and
+the IFFT (26,653) are most of them.
 
 ## Running it
 
@@ -177,19 +210,24 @@ size is corrected to about 91,000 cells. The cells of each unit are in
 the thirteen testbench runs and the four-state run in the simulator, checks
 that the committed test cases equal the model's output, runs sign-off's
 lock, design, bench, coverage and mutant checks, takes the design through
-synthesis and placement, runs sign-off's early checks on the placed design,
-checks equivalence, shifts a pattern through the scan chains of the placed
-netlist (and sees that check fail on a broken chain), and runs the
-project's own checks of the placement targets. It ends with a line
-`N passed, N failed, N listed misses`.
+synthesis and placement with its floorplan gates, runs sign-off's early
+checks on the placed design, checks equivalence, shifts a pattern through
+the scan chains of the placed netlist (and sees that check fail on a broken
+chain), runs the project's own checks of the placement targets, then takes
+the layout through routing, leakage recovery and fill and runs the
+project's checks of the routed design, fanout and the stage-slack window
+among them (and sees the stage-slack check fail on a narrowed window). A
+step whose key stands in `signoff/pending` counts as a listed miss. It
+ends with a line `N passed, N failed, N listed misses`, in about 25
+minutes (CI-9).
 
 `make signoff` rebuilds the design from the committed files to GDS and the
 hand-off views, runs the project's own checks of the routed design, the
 view check and the scan shift simulation, then runs `signoff run
 signoff/guava_prach.toml` with four jobs (`SIGNOFF_FLAGS` adds flags such
 as `--record`), and last the project's own drop check on that run's
-instance powers. It takes about 10 minutes to GDS and about 90 minutes for
-sign-off, and needs about 36 GB of memory.
+instance powers. It took 66 minutes in S11, about 15 of them to GDS, and
+needs about 36 GB of memory.
 
 | Command | What it does |
 |---|---|
@@ -200,7 +238,7 @@ sign-off, and needs about 36 GB of memory.
 | `make place` | Synthesis, floorplan, scan, placement, with a picture |
 | `make flow-checks` | Utilization, density, SLVT share, fanout and slack checks |
 | `make flow-early` | Sign-off's early checks on the placed design |
-| `make final`, `make gds` | Clock tree, routing, fill, the final DEF and netlist, and the GDS |
+| `make final`, `make gds` | Clock tree, routing, repair and leakage recovery on the routes, fill, the final DEF and netlist, and the GDS |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS and FF, netlist and SDC in `build/flow/handoff/` |
 | `make flow-final-checks` | Utilization, SLVT share, fanout, stage slack and clock latency and skew at SS, TT and FF, on the routed design |
 | `make flow-stage-slack-test` | The stage-slack check on a narrowed window, which must fail |
