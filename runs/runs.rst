@@ -116,3 +116,10 @@ list), which then became a step of its own, listed as open::
 
    ci: failed: flow
    18 passed, 1 failed, 0 listed misses
+
+CI-10 is ``make ci`` on a clean clone of commit 43d0276, with the
+floorplan gates as a step of their own: nineteen steps passed, and the
+floorplan gate failed as the listed miss, in 25 minutes::
+
+   ci: failed: none
+   19 passed, 0 failed, 1 listed misses

@@ -189,9 +189,9 @@ Figures come from these runs (see [runs/runs.rst](runs/runs.rst)). R41 is
 the flow on the RTL of commit `d001c99` with the flow files of `4460c63`;
 S11 rebuilt it from a clean clone of `aaa1996` (the same RTL and flow
 files, and the scan-out crossing entry for R41's chain ends) and judged
-it; CI-9 is `make ci` on a clean clone of `aaa1996`. Later commits change
-only CI's steps, the documents, the run records, the pictures and the
-pending list. The closure work is in [runs/closure.rst](runs/closure.rst),
+it; CI-9 is `make ci` on a clean clone of `aaa1996`, and CI-10 on a clean
+clone of `43d0276` (19 passed, 0 failed, the floorplan gate as the listed
+miss). Later commits change only the documents and the run records. The closure work is in [runs/closure.rst](runs/closure.rst),
 the routing work in [runs/routing.rst](runs/routing.rst) and the sign-off
 runs in [runs/signoff.rst](runs/signoff.rst).
 
@@ -219,7 +219,7 @@ project's checks of the routed design, fanout and the stage-slack window
 among them (and sees the stage-slack check fail on a narrowed window). A
 step whose key stands in `signoff/pending` counts as a listed miss. It
 ends with a line `N passed, N failed, N listed misses`, in about 25
-minutes (CI-9).
+minutes (CI-9, CI-10).
 
 `make signoff` rebuilds the design from the committed files to GDS and the
 hand-off views, runs the project's own checks of the routed design, the
