@@ -217,6 +217,43 @@ R41's global route leaves 441 tracks over the adjusted capacity, against
 (4,599 in R39), most at the memories' input pins, which crowd the same
 edges as before. The detailed router closes with no marker.
 
+Hold buffers at the memories and the overflow, R42 and R43
+-----------------------------------------------------------
+
+R41's overflow (441 tracks) lies at the pin edges of the residual banks,
+among some 12,000 hold buffers. On R41's final layout at FF, with its
+hand-off extraction, the 1,015 timed memory inputs keep 20 to 180 ps of
+hold slack, most of them 30 to 80 ps, against the flow's hold margin of
+10 ps: the path into ``u_residual3.u_ram/wd_in[5]`` carries three hold
+buffers and ends at +64.4 ps, where it needed one. Before routing the
+estimates put the memories' clock later than the extraction does: at FF,
+182.9 ps at ``u_residual3`` after routing, 220.0 ps on a global route of
+R41's database (a probe session), so the repairs before routing padded every memory input for about
+37 ps of skew that the routed tree does not have. Two trials, both from
+R41's RTL and settings, were judged and not taken:
+
+=====  ===============================================  ========  ============  ==============
+Run    Change                                           Overflow  Hold buffers  Setup (flow)
+=====  ===============================================  ========  ============  ==============
+R41    (S11)                                            441       12,120        +33.1 ps
+R42    no hold repair at the tree, only at global       340       10,590        +26.9 ps at
+       route                                                      (at GR)       global route
+R43    hold into the memories' inputs left to the       225       11,448        +10.9 ps
+       repair on extracted routes (a hold false path
+       to them in the tree and global-route stages)
+=====  ===============================================  ========  ============  ==============
+
+R43 halved the overflow and routed with no marker; the repair on the
+extracted routes then placed the memories' hold buffers and closed hold at
++5.3 ps, its stage-slack groups stayed in the window (11.0 to 178.7 ps)
+and no register passed 24 sinks, but the flow's setup slack fell from
++33.1 to +10.9 ps and its SLVT share rose from 4.0% to 6.0%. Neither run
+reached zero: 6,581 hold buffers still went in at the tree in R43, for
+the registers' own hold on the same estimates. R43 had no sign-off run in
+this session and was not taken; the next step is the registers' hold on
+the same footing, and the clock wire estimate that makes the memories
+late.
+
 Not checked here
 ----------------
 

@@ -49,6 +49,8 @@ R38    4460c63   GDS                  +27.6       0         +10.0     253   0   
 R39    adeda05   fill                 +18.7       0         +10.0     208   0         111 k  16,674      select decode moved; 6 registers over 24
 R40    79bb699   fill                 +19.0       0         +10.0     243   0         111 k  16,608      capture products kept; 3 registers over
 R41    d001c99   GDS                  +29.7       0         +10.0     441   0         113 k  16,738      butterfly and capture copies; S11
+R42    (none)    global route         +26.9       0         +10.0     340   not run   111 k  --          R41 without hold repair at the tree
+R43    (none)    fill                 +16.4       0         +10.0     225   0         110 k  16,687      R41, memory hold on extracted routes
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed, and R28 to R32 and R34 on settings

@@ -134,7 +134,12 @@ Open, each with its figure in `signoff/pending`:
   none short of physical tracks, at the pin edges of the residual banks,
   where the hold buffers at the memories' inputs crowd (9,712 in R41).
   R26 left 231 and R35 285; five tries in R28 to R32 left 285 to 365, and
-  detailed routing closes with no marker in every run since R33.
+  detailed routing closes with no marker in every run since R33. The
+  repairs before routing pad the memories' inputs for clock skew that the
+  routed tree does not have (20 to 180 ps of hold slack there after
+  routing); leaving that hold to the repair on extracted routes halved the
+  overflow to 225 tracks in a trial (R43), at +10.9 ps of setup by the
+  flow's timing, and was not taken without a sign-off run.
 * The starting utilization: the RTL changes for the stage-slack window and
   the fanout target took 1.9% of the netlist's cell area out, and on the
   frozen outline cells and macros fill 55.34% of the core at the
