@@ -248,11 +248,12 @@ extracted routes then placed the memories' hold buffers and closed hold at
 +5.3 ps, its stage-slack groups stayed in the window (11.0 to 178.7 ps)
 and no register passed 24 sinks, but the flow's setup slack fell from
 +33.1 to +10.9 ps and its SLVT share rose from 4.0% to 6.0%. Neither run
-reached zero: 6,581 hold buffers still went in at the tree in R43, for
-the registers' own hold on the same estimates. R43 had no sign-off run in
-this session and was not taken; the next step is the registers' hold on
-the same footing, and the clock wire estimate that makes the memories
-late.
+reached zero, and R42's first global route, before the global-route
+repair and with 188 hold buffers in all, already overflowed by 237 tracks
+on 230 edges: the logic's own wires at the banks' pin edges, not the hold
+buffers, set that floor, so hold repair alone cannot bring the overflow to
+zero, and a change of the floorplan at those edges is needed beyond those
+of R28 to R31. R43 had no sign-off run in this session and was not taken.
 
 Not checked here
 ----------------
