@@ -125,3 +125,7 @@ floorplan gate failed as the listed miss, in 25 minutes::
 
    ci: failed: none
    19 passed, 0 failed, 1 listed misses
+
+CI-11 is ``make ci`` on a clean clone of commit fdbb9fa, after the records
+of R42 and R43: the same nineteen steps passed and the floorplan gate
+failed as the listed miss, in 24 minutes.

@@ -195,8 +195,9 @@ the flow on the RTL of commit `d001c99` with the flow files of `4460c63`;
 S11 rebuilt it from a clean clone of `aaa1996` (the same RTL and flow
 files, and the scan-out crossing entry for R41's chain ends) and judged
 it; CI-9 is `make ci` on a clean clone of `aaa1996`, and CI-10 on a clean
-clone of `43d0276` (19 passed, 0 failed, the floorplan gate as the listed
-miss). Later commits change only the documents and the run records. The closure work is in [runs/closure.rst](runs/closure.rst),
+clone of `43d0276` and CI-11 on `fdbb9fa` (each 19 passed, 0 failed, the
+floorplan gate as the listed miss). Later commits change only the
+documents and the run records. The closure work is in [runs/closure.rst](runs/closure.rst),
 the routing work in [runs/routing.rst](runs/routing.rst) and the sign-off
 runs in [runs/signoff.rst](runs/signoff.rst).
 
