@@ -57,9 +57,12 @@ Every macro stands flush with the north edge of the core, so that no thin
 strip of rows is left above it. Rows shorter than 14 µm beside a macro would
 get no tap. The fakeram and fakeregfile pins are all on one side, on M4. In
 R0 they face west and in MY they face east, so most pairs of macros face one
-10 µm pin channel and the backs of neighbouring pairs abut. ``u_residual3``
-faces east, into the bay, because its loads lie there. Facing west, its
-wires crossed the macro on M6 and overflowed there (run R16).
+10 µm pin channel and the backs of neighbouring pairs abut. The four
+residual banks form two such pairs. Up to R41 ``u_residual3`` faced east,
+into the bay, where the placer had put its loads; since R45 these loads stay
+in the band under the banks (see `Room for routes`_), and facing the bay its
+read data crossed the macro on M6 back to them (run R45), so it faces
+``u_residual2`` across their shared channel.
 
 =========================  ==================  ===============  ======  ===========================
 Instance                   Macro               Size (µm)        Orient  West of it
@@ -67,7 +70,7 @@ Instance                   Macro               Size (µm)        Orient  West of
 ``u_residual0``            fakeram_256x128     16.72 × 84.0     MY      core edge
 ``u_residual1``            fakeram_256x128     16.72 × 84.0     R0      10 µm pin channel
 ``u_residual2``            fakeram_256x128     16.72 × 84.0     MY      abuts ``u_residual1``
-``u_residual3``            fakeram_256x128     16.72 × 84.0     MY      10 µm channel
+``u_residual3``            fakeram_256x128     16.72 × 84.0     R0      10 µm pin channel
 ``u_roots``                fakeram_256x128     16.72 × 84.0     MY      bay
 ``u_ifft.u_delay512``      fakeram_256x64      16.72 × 42.0     R0      10 µm pin channel
 ``u_ifft.u_delay256``      fakeregfile_128x64  8.36 × 33.6      MY      abuts ``u_delay512``
@@ -146,8 +149,8 @@ Room for routes
 ---------------
 
 The 1,060 signal pins of the residual banks meet the bank select and the
-canceller in the top 25 µm of the band, and the first global routes
-overflowed there. Global placement therefore holds two areas to 35% cell
+canceller in the band under the banks, and the first global routes
+overflowed there. Global placement therefore holds two areas to 30% cell
 density, and lets legalization and the later repairs fill them as they
 need.
 
@@ -155,11 +158,32 @@ need.
 Area                                           Extent                               Density
 =============================================  ===================================  ======
 Band under the residual banks                  core edge to 10 µm east of
-                                               ``u_residual3``, 25 µm below
-                                               the banks                            35%
-Strip along the pins of ``u_residual3``        12 µm east of it, up to the core
-                                               top                                  35%
+                                               ``u_residual3``, 40 µm below
+                                               the banks (R29)                      30%
+Strip along the east edge of ``u_residual3``   12 µm east of it, up to the core
+                                               top                                  30%
 =============================================  ===================================  ======
+
+The strip lay along the pins of ``u_residual3`` while they faced the bay.
+It stays since they face west: it keeps the bay's west edge sparse, where
+cells drew wires across the macro (R50, without it: 274 tracks of overflow
+against 111 in R48).
+
+Only M6 runs horizontally over a memory, since the memories block M1 to M4
+and M8 carries the supply. In R41 the placer put the bank select, which
+selects the banks' read data for the rotator and the register port and
+their write data from the canceller or the ingest, and the canceller's
+registers of the stored words in the bay, and 470 of the 676 nets that
+crossed ``u_residual3`` on M6 ran from the banks' pins to these cells.
+Global placement therefore holds the cells of ``u_bank_select`` and the
+registers ``u_canceller.stage7_stored`` in a region, the top 28 µm of the
+band under the banks, from the core edge to 10 µm east of
+``u_residual3``. The banks' nets then leave their pin channels downwards
+and cross under the banks, on every layer. The region stays in the
+database to the end, and the legalizer keeps other cells out of it, which
+leaves room in the band's top for the routes out of the channels: taken out
+after global placement (R56), it left 212 tracks of overflow against 111.
+`Closure <../runs/closure.rst>`_ has the trials.
 
 Global placement also swells cells where its trial routes are crowded.
 Global routing keeps 25% of each track back on M2 to M5 and 20% on M6 and

@@ -20,12 +20,40 @@ set band [odb::dbBlockage_create $block [expr {round($core_margin * $dbu)}] \
   [expr {round($band_top * $dbu)}]]
 $band setMaxDensity $residual_band_max_density
 
-# Thin out the strip along the pins of u_residual3, which face the bay
+# Thin out the strip along the east edge of u_residual3
+# Its pins faced the bay until R41. Facing west since R48, it keeps the bay's west edge sparse,
+# where cells drew wires across u_residual3 on M6: without the strip, R50 left 274 tracks of
+# overflow against 111 in R48.
 set strip_left [expr {[[[$block findInst u_residual3.u_ram] getBBox] xMax] / double($dbu)}]
 set strip [odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] \
   [expr {round($band_top * $dbu)}] [expr {round(($strip_left + $residual_strip_width) * $dbu)}] \
   [expr {round(($core_margin + $core_height_placed) * $dbu)}]]
 $strip setMaxDensity $residual_band_max_density
+
+# Hold the bank select and the canceller's stored-word registers under the residual banks
+# These cells take the banks' read data and drive their write data. Placed in the bay, they drew
+# the banks' nets across u_residual3 on M6, its only free horizontal layer (R41, R44). Held in
+# the band under the banks, these nets leave the pin channels downwards and cross under the
+# banks on every layer. The region stays to the end: the legalizer keeps other cells out of it,
+# which leaves the band's top free for the routes out of the channels (R56, without it after
+# this stage, left 212 tracks of overflow against 111 in R48).
+set bank_region [odb::dbRegion_create $block bank_side]
+$bank_region setRegionType INCLUSIVE
+odb::dbBox_create $bank_region [expr {round($core_margin * $dbu)}] \
+  [expr {round(($band_top - $bank_region_height) * $dbu)}] [expr {round($band_right * $dbu)}] \
+  [expr {round($band_top * $dbu)}]
+set bank_group [odb::dbGroup_create $bank_region bank_side]
+set bank_members 0
+foreach inst [$block getInsts] {
+  foreach pattern $bank_region_members {
+    if {[string match $pattern [$inst getName]]} {
+      $bank_group addInst $inst
+      incr bank_members
+      break
+    }
+  }
+}
+puts "global placement: $bank_members cells held under the residual banks"
 
 # Place for timing and for room to route, with the ports already on their edges
 # R13 overflowed in a few dense spots of the canceller and bank select, so the placer also

@@ -59,14 +59,16 @@ set site_width 0.054
 
 # Floorplan: macros along the north edge, west to east
 # Each entry is instance, orientation and the gap in um to its west neighbour.
-# R0 has the pins on the west side and MY on the east side. u_residual3 faces the bay, since
-# with its pins to the west its wires to the bay crossed it on M6 and overflowed there (R16).
+# R0 has the pins on the west side and MY on the east side. Each pair of residual banks faces
+# one pin channel. u_residual3 faced the bay until R41, since its loads lay there and its wires
+# crossed it on M6 with its pins to the west (R16); with its loads held under the banks (see
+# bank_region_members), its read data crossed it back westwards on M6 instead (R45).
 set macro_channel 10.0
 set macro_row {
   u_residual0.u_ram       MY 0
   u_residual1.u_ram       R0 channel
   u_residual2.u_ram       MY 0
-  u_residual3.u_ram       MY channel
+  u_residual3.u_ram       R0 channel
   u_roots.u_ram           MY bay
   u_ifft.u_delay512.u_ram R0 channel
   u_ifft.u_delay256.u_ram MY 0
@@ -80,6 +82,12 @@ set bay_min_width 14.0
 set residual_band_height 40.0
 set residual_band_max_density 30
 set residual_strip_width 12.0
+# The band under the residual banks in which global placement holds the bank select and the
+# canceller's stored-word registers, from the banks' lower edge down. In R41 the placer put
+# them in the bay, and 470 of the 676 nets that crossed u_residual3 on M6, the only horizontal
+# layer free over a memory, ran from the banks' pins to them.
+set bank_region_height 28.0
+set bank_region_members {u_bank_select.* u_canceller.stage7_stored*}
 
 # Floorplan: pins by edge
 set pin_layer_horizontal M4
