@@ -25,6 +25,8 @@ puts "clock tree: before repair [read [open $out/tree_slack.txt]]"
 # Repair setup, then hold at the fast corner
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
+# Hold into the memories is repaired on the extracted routes (see memory_input_pins)
+set_false_path -hold -to [memory_input_pins]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers 0

@@ -28,6 +28,8 @@ puts "global route: before repair [read [open $out/first_slack.txt]]"
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+# Hold into the memories is repaired on the extracted routes (see memory_input_pins)
+set_false_path -hold -to [memory_input_pins]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -167,6 +167,28 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set hold_margin 10
 
+# The memories' data, address and control inputs, whose hold the tree and global-route stages
+# leave to the repair on the extracted routes. Before routing, the estimates put the memories'
+# clock 37 ps later at FF than the extraction does (R41, u_residual3), so the repairs there
+# padded the memory inputs for skew that the routed tree does not have, and their hold buffers
+# crowded the pin channels and spilled into the bay (R48). The stages set a hold false path to
+# these pins ahead of every repair, since the setup repair also inserts hold buffers; it is no
+# exception of the constraints, and the repair on the routes and sign-off time these paths.
+proc memory_input_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [get_pins $pins]
+}
+
 # Open a checkpoint at the slow and fast corners
 proc open_corner_checkpoint {file} {
   read_db $file
