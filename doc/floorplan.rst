@@ -234,10 +234,18 @@ net's rails beside it. Wider M8 straps covered rails of both nets, so the
 other net's stacks to M9 shorted to them (runs R13 to R18). The stacks of
 the rails under a strap join it to M9. The floorplan takes out the M8
 straps' own vias to M9 wherever they lie over such a stack, since both
-together doubled the stack's V8 cuts (R19). Each stack has eight cuts a
-row, so that its pads on M3 to M8 are 0.58 µm wide: M7 allows no wider
-horizontal shape than 0.64 µm, and the full-width pads also took the
-routing tracks at every crossing of a rail and an M9 strap (R26).
+together doubled the stack's V8 cuts (R19). The stacks to the macros and
+between M8 and M9 have eight cuts a row, so that their pads are at most
+0.58 µm wide: M7 allows no wider horizontal shape than 0.64 µm, and the
+full-width pads also took the routing tracks at every crossing of a rail
+and an M9 strap (R26). The rails' stacks have three cuts a row, with pads
+about 0.2 µm wide. A stack's pads on M3 and M5 close those layers over
+its width at every rail, so that the cells beneath reach M3 only on M2 out
+of that column, and its pads on M4 and M6 take horizontal tracks: at eight
+cuts, nearly all of the overflow that R62 left (96 tracks, 67 of them on
+M2) lay on the gcell edges at these columns, and with three it was 3
+tracks (R70). A rail carries a few microamperes into each stack, so the
+cuts hardly change its drop.
 
 The M9 straps run over the macros and join their M4 supply pins. The M8
 straps stop at the macros, so a memory fed only along the one or two M9

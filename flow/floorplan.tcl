@@ -149,7 +149,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $rail_stack_columns
 
 # Add the M8 straps as a grid of their own
 # In the rails' grid, M8 runs parallel to the M2 rails, so the grid builder takes every row for

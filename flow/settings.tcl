@@ -118,6 +118,13 @@ set stack_cut_pitch 0.078
 # The stacks' pads on M7 may be 0.64 um wide at most (rule M7.W.2), and 8 cuts at 0.078 um
 # make 0.60 um; full-width stacks under the 1.6 um straps broke it 4,870 times (S4).
 set stack_columns 8
+# The rails' stacks to M9 take fewer cuts. Their pads on M3 and M5 close those layers'
+# tracks over the whole width of a stack at every rail, so the cells beneath reach M3 and M5
+# only on M2 out of that column, and the pads on M4 and M6 take horizontal tracks as well:
+# at eight cuts, nearly all of R62's overflow (96 tracks, 67 of them on M2) lay on the gcell
+# edges at these columns. A rail carries a few microamperes to each stack, so the cuts do
+# not set its drop.
+set rail_stack_columns 3
 
 # Routing layers
 set signal_layers M2-M7
