@@ -255,6 +255,123 @@ buffers, set that floor, so hold repair alone cannot bring the overflow to
 zero, and a change of the floorplan at those edges is needed beyond those
 of R28 to R31. R43 had no sign-off run in this session and was not taken.
 
+Overflow at its causes, R44 to R74
+----------------------------------
+
+R41 left 441 tracks of overflow, nearly all horizontal, over
+``u_residual3`` and along its east edge. Only M6 runs horizontally over a
+memory: the memories block M1 to M4, and M8 carries the supply. A reading
+of R41's route guides found 676 nets crossing the middle of
+``u_residual3`` on M6, and the nets on its overflowing edges were those of
+the other three banks: their read data to the bank select and the
+canceller's stored-word registers, their write data from the bank select
+through its hold buffers, and the bank select's inputs from the ingest,
+all of which the placer had put in the bay east of ``u_residual3``. No net
+of ``u_residual3`` itself was among them. Each run below took R41's
+netlist (commit d001c99, unchanged) from the floorplan to global route with
+four threads, and each change was chosen from the reading of the run
+before. Overflow is given after the first global route and after the
+repair on the global routes; the hold buffers are those after that repair.
+
+=====  ========================================================  =====  =====  =======  ============
+Run    Change                                                    First  Final  WNS ps   Hold buffers
+=====  ========================================================  =====  =====  =======  ============
+R41    (S11)                                                     --     441    +29.7    9,712
+R44    ``u_bank_select`` held in a region, the top 28 µm of       689    682    +21.5    11,003
+       the band under the banks
+R45    R44 and the canceller's stored-word registers in it       213    191    +26.3    9,284
+R46    R45 and the subtraction's registers in it                  264    262    +11.9    9,693
+R47    R45 with a region of 40 µm                                 281    255    +24.6    9,505
+R48    R45 and ``u_residual3`` facing west, into the channel      132    111    +19.8    9,881
+       that it shares with ``u_residual2``
+R49    R48 without the strip east of ``u_residual3``, density    227    220    +20.4    9,202
+       0.58
+R50    R48 without the strip                                      287    274    +20.6    10,411
+R51    R48 with one region a pair of banks for each bank's        394    375    +25.5    9,864
+       registers, the bank select free
+R52    R48 with the region ending at ``u_residual3``              223    155    +19.3    10,694
+R53    R51 and the drivers of each bank's inputs in its region   591    783    +31.3    10,701
+R54    R53 with one region                                        388    330    +19.6    10,353
+R55    R48 and R43's memory-hold trial                            130    123    +17.9    8,209
+R56    R48 with the region taken out after global placement      231    212    +25.4    8,747
+R57    R56 and R43's memory-hold trial                            153    141    +12.8    8,306
+R58    R55 and density 0.58                                      161    135    +12.8    8,363
+R59    R55 and density 0.55                                      151    239    +12.1    10,615
+R60    R55 and the placer's routability aim at 0.8 of capacity    146    298    +15.7    10,562
+R61    R55 and the router's adjustments also in global            114    207    +14.1    8,976
+       placement
+R62    R55 with the memories' hold false path ahead of every      100    96     +28.7    7,955
+       repair in the tree and global-route stages
+R63    R61 and R62                                                110    109    +20.7    7,589
+R64    R62 with the region taken out after global placement      134    126    +19.1    8,057
+R65    R62 and M2 kept back 0.20 in place of 0.25                 84     78     +18.8    7,979
+R66    R62 and M2 and M3 kept back 0.20                           81     72     +31.2    7,953
+R67    R62 and rail stacks of four cuts a row                     11     11     +19.8    7,390
+R68    R62 and rail stacks of six cuts                            38     26     +19.7    8,838
+R69    R62 and rail stacks of two cuts                            22     17     +22.3    7,831
+R70    R62 and rail stacks of three cuts                          7      3      +19.6    7,862
+R71    R70 with the region ending at ``u_residual3``              51     40     +18.6    7,809
+R72    R70 with the global route not driven by timing            9      8      +20.6    8,940
+R73    R70 and a second reroute of the nets around the overflow   7      3      +19.6    7,862
+R74    R70 from commit 3eefe37, to GDS                            7      3      +19.6    7,862
+=====  ========================================================  =====  =====  =======  ============
+
+The region. Holding the bank select alone under the banks (R44) split it
+from the stored-word registers, which stayed in the bay, and doubled the
+crossings; holding both (R45) took the overflow to 191 tracks, and the
+nets across the middle of ``u_residual3`` from 676 to 446. In R45, 87 of
+the nets left on its overflowing edges were ``u_residual3``'s own read
+data, running back west over it to the cells now under the banks, so
+``u_residual3`` faces west from R48 on, like the other pairs. Holding
+more of the canceller (R46, R51, R53, R54) or a smaller or taller region
+(R47, R52, R71) did worse. The strip east of ``u_residual3`` stays: it
+keeps the bay's west edge sparse (R49, R50). The region stays in the
+database after global placement (R56, R64): the legalizer then keeps other
+cells out of it, which leaves the band's top free for the routes out of
+the channels.
+
+The hold buffers. In R48 the hold chains of the banks' write data still
+started at the bank select under the banks and ran to cells that the
+legalizer had put in the bay, 70 µm away, since the channels were full.
+R43's trial set a hold false path to the memories' inputs before the
+hold repair of the tree and global-route stages; R55 and R57 took it in
+and were no better. The logs showed why: the place-and-route tool's setup
+repair inserts hold buffers too, and it ran before the false path was set,
+so R43 had left most of the memories' hold buffers in place. R62 sets the
+false path ahead of every repair in both stages, and the memories' hold is
+repaired on the extracted routes; the false path is set in the flow's
+stages only, not in the constraints, and sign-off times these paths. Of
+R62's 7,955 hold buffers, some 6,400 drive the scan inputs of registers,
+spread over the die.
+
+The walls. R62's 96 tracks lay on 91 gcell edges across the die, 87 of
+them one track over, 67 of the tracks on M2, and 88 of the 91 edges at
+the columns of the rails' stacks under the M9 straps, every 3.75 µm. With eight cuts a
+row a stack's pads close M3 and M5 over 0.58 µm at every rail, so that the
+cells beneath reach M3 only on M2 out of that column, and its pads on M4
+and M6 take horizontal tracks. Keeping less back on M2 and M3 (R65, R66)
+changed little, which shows that the router's reserve was not the limit;
+fewer cuts in the rails' stacks was (R67 to R70). Three cuts a row left 3
+tracks on three vertical edges at the south-east corner of
+``u_residual3``, where cells of the strip meet the bank select below. The
+stacks into the memories and between M8 and M9 keep eight cuts, since
+they carry the memories' current (see the static drop above).
+
+The last three tracks. Each of the three edges is one track over, on a
+vertical edge beside the macro's corner, where the memory's own stacks
+close M5 and M7 over 0.56 µm and a rail stack column lies 1.9 µm east of
+its edge. Three tries at them left 3 tracks or more: the region ending at
+the macro's edge (R71, 40), a global route not driven by timing (R72, 8)
+and a second rip-up of the nets around the overflow after the repair
+(R73, 3). The router ends its rounds against overflow after the sixth,
+while the overflow still falls (470, 160, 48, 23, 13, 7 tracks in R70),
+whatever limit the flow gives it, so that more rounds could not be asked
+for. R74 is R70's settings as committed, taken to GDS: the detailed router
+went from 6,406 markers in its first pass to none in its fifth (R41: 6,916,
+also none in the fifth), and the repair on the extracted routes placed the
+memories' hold buffers (2,889) and ended at +53.5 ps setup and +5.1 ps
+hold. The overflow stays a listed miss at 3 tracks.
+
 Not checked here
 ----------------
 

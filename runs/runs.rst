@@ -51,18 +51,51 @@ R40    79bb699   fill                 +19.0       0         +10.0     243   0   
 R41    d001c99   GDS                  +29.7       0         +10.0     441   0         113 k  16,738      butterfly and capture copies; S11
 R42    (none)    global route         +26.9       0         +10.0     340   not run   111 k  --          R41 without hold repair at the tree
 R43    (none)    fill                 +16.4       0         +10.0     225   0         110 k  16,687      R41, memory hold on extracted routes
+R44    (none)    global route         +21.5       0         +10.0     682   not run   111 k  --          bank select held under the banks
+R45    (none)    global route         +26.3       0         +10.0     191   not run   110 k  --          and the stored-word registers
+R46    (none)    global route         +11.9       0         +10.0     262   not run   111 k  --          R45 and the subtraction's registers
+R47    (none)    global route         +24.6       0         +10.0     255   not run   110 k  --          R45, region of 40 µm
+R48    (none)    global route         +19.8       0         +10.0     111   not run   110 k  --          R45, u_residual3 facing west
+R49    (none)    global route         +20.4       0         +8.3      220   not run   109 k  --          R48, no strip, density 0.58
+R50    (none)    global route         +20.6       0         +10.0     274   not run   110 k  --          R48 without the strip
+R51    (none)    global route         +25.5       0         +10.0     375   not run   110 k  --          R48, a region for each pair of banks
+R52    (none)    global route         +19.3       0         +10.0     155   not run   112 k  --          R48, region ending at u_residual3
+R53    (none)    global route         +31.3       0         +10.0     783   not run   111 k  --          R51 and the banks' input drivers
+R54    (none)    global route         +19.6       0         +10.0     330   not run   111 k  --          R53 with one region
+R55    (none)    global route         +17.9       0         +10.0     123   not run   108 k  --          R48 and R43's memory-hold trial
+R56    (none)    global route         +25.4       0         +9.7      212   not run   109 k  --          R48, region out after placement
+R57    (none)    global route         +12.8       0         +10.0     141   not run   108 k  --          R56 and R43's memory-hold trial
+R58    (none)    global route         +12.8       0         +10.0     135   not run   108 k  --          R55 and density 0.58
+R59    (none)    global route         +12.1       0         +10.0     239   not run   111 k  --          R55 and density 0.55
+R60    (none)    global route         +15.7       0         +10.0     298   not run   111 k  --          R55, routability aim 0.8
+R61    (none)    global route         +14.1       0         +10.0     207   not run   109 k  --          R55, adjustments in placement
+R62    (none)    global route         +28.7       0         +10.0     96    not run   108 k  --          R55, memory hold false path first
+R63    (none)    global route         +20.7       0         +10.0     109   not run   108 k  --          R61 and R62
+R64    (none)    global route         +19.1       0         +10.0     126   not run   108 k  --          R62, region out after placement
+R65    (none)    global route         +18.8       0         +10.0     78    not run   108 k  --          R62, M2 kept back 0.20
+R66    (none)    global route         +31.2       0         +10.0     72    not run   108 k  --          R62, M2 and M3 kept back 0.20
+R67    (none)    global route         +19.8       0         +10.0     11    not run   107 k  --          R62, rail stacks of four cuts
+R68    (none)    global route         +19.7       0         +10.0     26    not run   109 k  --          R62, rail stacks of six cuts
+R69    (none)    global route         +22.3       0         +10.0     17    not run   108 k  --          R62, rail stacks of two cuts
+R70    (none)    global route         +19.6       0         +10.0     3     not run   108 k  --          R62, rail stacks of three cuts
+R71    (none)    global route         +18.6       0         +10.0     40    not run   108 k  --          R70, region ending at u_residual3
+R72    (none)    global route         +20.6       0         +10.0     8     not run   109 k  --          R70, global route not timing-driven
+R73    (none)    global route         +19.6       0         +10.0     3     not run   108 k  --          R70, second reroute round
+R74    3eefe37   GDS                  +19.6       0         +10.0     3     0         108 k  16,657      region, u_residual3 west, 3-cut rail stacks; S12
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
-R5 and R7 ran on RTL that was not yet committed, and R28 to R32 and R34 on settings
-that were tried on top of commits da4c157 and ccaa70c and not committed; their changes
-are listed in the closure record. The records below explain
+R5 and R7 ran on RTL that was not yet committed, R28 to R32 and R34 on settings
+that were tried on top of commits da4c157 and ccaa70c and not committed, and R42 to R73
+on settings tried on top of d001c99, R41's code, from the floorplan on with R41's
+netlist; their changes are listed in the closure record, and those of R48, R62 and R70 were
+committed for R74. The records below explain
 the runs that decided something.
 
 * `First full synthesis <first_synthesis.rst>`_ (R5)
 * `Trial placement <trial_placement.rst>`_ (R7 to R12)
 * `Clock tree and global route <clock_tree.rst>`_ (R13)
 * `Routing <routing.rst>`_ (R14 to R26)
-* `Closure <closure.rst>`_ (R27 to R41: static drop, overflow, stage slack, fanout, leakage recovery)
+* `Closure <closure.rst>`_ (R27 to R72: static drop, overflow, stage slack, fanout, leakage recovery)
 * `Sign-off <signoff.rst>`_ (S1 to S11, on R21, R22, R24, R26, R27, R33, R35, R38 and R41)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
