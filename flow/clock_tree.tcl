@@ -7,6 +7,23 @@ file mkdir $out
 set ::clock_tree_built 0
 open_corner_checkpoint $::env(FLOW_IN)
 
+# Open the pin channels to the trees and the repairs
+# The channels' partial blockages keep the logic out of them through placement. The legalizer
+# takes them for full blockages, so that, left in place, they also kept every clock and hold
+# buffer of the memories out of the channels: in R74 the clock reached u_residual0 at 388.5 ps
+# at SS, 52 ps after every register, and the hand-off views missed output hold budgets at FF
+# by up to 30.5 ps. Opened here (R80), the latest arrival was 336.4 ps and the views passed.
+set channel_blockages {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {abs([$blockage getMaxDensity] - $channel_max_density) < 0.01} {
+    lappend channel_blockages $blockage
+  }
+}
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "clock tree: [llength $channel_blockages] pin channels opened"
+
 # Build the trees
 # The memories stay sinks of the tree builder. Taken off before the tree and hung on the
 # register tree after it, they cost 6,600 to 14,900 hold buffers against 4,700, because no
