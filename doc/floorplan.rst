@@ -116,6 +116,21 @@ the rows, so the worst channel needs half its reserve. Buffers that do not
 fit there go to the band below, where the channel opens out. In the trial
 placement the placer left every channel empty.
 
+The place-and-route tool's legalizer takes the channels' partial blockages
+for full ones, so that up to R74 no cell at all stood in a pin channel after
+any legalization: R41 and R74 hold only taps and fillers there. Global
+placement put cells into the channels up to the half, and the legalizer
+moved them out, together with every clock and hold buffer of a memory, to
+the nearest free rows, below the region under the banks or into the bay.
+In R74 the clock reached ``u_residual0`` 52 ps after every register, and
+665 hold buffers stood in one pile just below the region. Since R80 the
+tree stage takes the channels' blockages out, once the logic is placed, so
+that the trees and the repairs use the channels as the reservation meant.
+Taking them out right after global placement instead (R78) let the logic
+fill the channels and left 18 tracks of overflow at their mouths, against
+3. The logic that the legalizer moves out of the channels and the region
+still piles up below the region, a known weakness.
+
 Band under the macros
 ---------------------
 
@@ -244,8 +259,13 @@ its width at every rail, so that the cells beneath reach M3 only on M2 out
 of that column, and its pads on M4 and M6 take horizontal tracks: at eight
 cuts, nearly all of the overflow that R62 left (96 tracks, 67 of them on
 M2) lay on the gcell edges at these columns, and with three it was 3
-tracks (R70). A rail carries a few microamperes into each stack, so the
-cuts hardly change its drop.
+tracks (R70). The M8 straps reach M9 through the rails' stacks as well,
+since the mesh's own vias are taken out over them, so fewer cuts raised
+the drop at the two-port memories: 2.99% on VDD at ``u_ifft.u_delay64`` in
+S12 and S13, against 2.15% in S11 with eight cuts, and 2.94% with four cuts
+(R82). That keeps the specification's 3% by only 0.01 points. Keeping the
+mesh's vias and taking out the stacks' V8 cuts instead read 5.18% in the
+project's drop check (R81).
 
 The M9 straps run over the macros and join their M4 supply pins. The M8
 straps stop at the macros, so a memory fed only along the one or two M9

@@ -122,8 +122,11 @@ set stack_columns 8
 # tracks over the whole width of a stack at every rail, so the cells beneath reach M3 and M5
 # only on M2 out of that column, and the pads on M4 and M6 take horizontal tracks as well:
 # at eight cuts, nearly all of R62's overflow (96 tracks, 67 of them on M2) lay on the gcell
-# edges at these columns. A rail carries a few microamperes to each stack, so the cuts do
-# not set its drop.
+# edges at these columns. The M8 straps reach M9 through these stacks too, since the mesh's
+# own vias are taken out over them, so the drop rose: on VDD at u_ifft.u_delay64, 2.99% in
+# S12 and S13 against 2.15% (at u_delay256) in S11, and 2.94% with four cuts (R82), within
+# the 3% of the specification by a hair. Keeping the mesh's vias and taking out the stacks'
+# V8 cuts instead read 5.18% (R81).
 set rail_stack_columns 3
 
 # Routing layers
