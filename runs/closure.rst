@@ -255,7 +255,7 @@ buffers, set that floor, so hold repair alone cannot bring the overflow to
 zero, and a change of the floorplan at those edges is needed beyond those
 of R28 to R31. R43 had no sign-off run in this session and was not taken.
 
-Overflow at its causes, R44 to R74
+Overflow at its causes, R44 to R82
 ----------------------------------
 
 R41 left 441 tracks of overflow, nearly all horizontal, over
@@ -314,6 +314,15 @@ R71    R70 with the region ending at ``u_residual3``              51     40     
 R72    R70 with the global route not driven by timing            9      8      +20.6    8,940
 R73    R70 and a second reroute of the nets around the overflow   7      3      +19.6    7,862
 R74    R70 from commit 3eefe37, to GDS                            7      3      +19.6    7,862
+R75    R74 with the region exclusive in global placement         10     9      +23.2    8,233
+R76    R75 with the region taken out after global placement      32     26     +25.5    8,055
+R77    R74 and the band's top held in global placement to the    11     5      +19.6    8,425
+       region's cells' share of it (19%)
+R78    R74 with the pin channels' blockages taken out after      27     18     +31.9    7,639
+       global placement
+R79    R78 with the channels held to 10% in global placement     15     6      +19.8    8,357
+R80    R74 with the channels' blockages taken out at the tree    3      3      +25.9    7,752
+       stage, from commit c660ca4, to GDS
 =====  ========================================================  =====  =====  =======  ============
 
 The region. Holding the bank select alone under the banks (R44) split it
@@ -371,6 +380,48 @@ went from 6,406 markers in its first pass to none in its fifth (R41: 6,916,
 also none in the fifth), and the repair on the extracted routes placed the
 memories' hold buffers (2,889) and ended at +53.5 ps setup and +5.1 ps
 hold. The overflow stays a listed miss at 3 tracks.
+
+Piles at the region's edges. R74's placement has dense piles of cells just
+below the region (some 180 cells in each 5 by 4 µm box, against 20 to 40
+elsewhere in the band) and at the strip's corner beside
+``u_residual3``. Global placement puts other cells into the region and
+into the pin channels, and the legalizer moves them out. The channels'
+partial blockages (50%) stay from the floorplan on, and the legalizer takes
+them for full ones: no cell at all stands in a pin channel after
+legalization, in R74 as in R41, so that the memories' hold buffers, which
+the channels were reserved for, go to those piles (665 of them just below
+the region in R74, 110 of their nets ending on memory pins some 30 µm
+above). Holding the region's box in global placement to its own cells'
+share (R77) or making it exclusive there (R75, R76) left the piles and more
+overflow. Taking the channels' blockages out after global placement (R78)
+let the channels fill, removed the pile and gave the best setup at global
+route, +31.9 ps, but 18 tracks of overflow at the channels' mouths, and 6
+with the channels held to 10% in global placement (R79). R74 keeps the
+blockages through placement, for the least overflow.
+
+The clock at the memories. In R74 (S12) the clock reached
+``u_residual0``'s clock pin at 388.5 ps at SS, 52 ps after every register,
+since no clock buffer could stand in its pin channel, and the hand-off
+views missed four output hold budgets at FF, by up to 30.5 ps on
+``scan_out[6]``, whose budget counts from the latest clock arrival in the
+block. R80 takes the channels' blockages out at the start of the tree
+stage, once the logic is placed, so that the trees and the repairs reach
+the channels, as the reservation meant: the latest arrival fell to
+336.4 ps, the views passed (least margin 6.5 ps at SS and 2.7 ps at FF),
+the overflow stayed at the same 3 tracks, and the flow ended at +28.6 ps
+setup and +7.8 ps hold. The logic that the legalizer moves out of the
+channels and the region still piles up below the region; that is a known
+weakness.
+
+The drop. The M8 straps reach M9 through the rails' stacks, since the
+floorplan takes the mesh's own vias out over them (R19), so the stacks'
+cuts also carry the mesh's current. With three cuts the project's drop
+check read 2.99% on VDD and 2.50% on VSS at ``u_ifft.u_delay64`` (S12 and
+S13), against 2.15% and 2.35% with eight (S11), within the 3% by 0.01
+points. Four cuts (R82) read 2.94% and left 6 tracks of overflow; keeping
+the mesh's vias and taking out the stacks' V8 cuts instead (R81) read
+5.18%, left 8 and 397 router markers. R80 keeps three cuts, and the thin
+margin is listed.
 
 Not checked here
 ----------------

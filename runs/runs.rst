@@ -82,20 +82,28 @@ R71    (none)    global route         +18.6       0         +10.0     40    not 
 R72    (none)    global route         +20.6       0         +10.0     8     not run   109 k  --          R70, global route not timing-driven
 R73    (none)    global route         +19.6       0         +10.0     3     not run   108 k  --          R70, second reroute round
 R74    3eefe37   GDS                  +19.6       0         +10.0     3     0         108 k  16,657      region, u_residual3 west, 3-cut rail stacks; S12
+R75    (none)    global route         +23.2       0         +10.0     9     not run   109 k  --          R74, region exclusive in placement
+R76    (none)    global route         +25.5       0         +10.0     26    not run   108 k  --          R75, region out after placement
+R77    (none)    global route         +19.6       0         +10.0     5     not run   109 k  --          R74, region density by its cells
+R78    (none)    global route         +31.9       0         +10.0     18    not run   108 k  --          R74, channel blockages out after placement
+R79    (none)    global route         +19.8       0         +10.0     6     not run   109 k  --          R78, channels at 10% in placement
+R80    c660ca4   GDS                  +25.9       0         +10.0     3     0         108 k  16,568      R74, channels opened at the tree; S13
+R81    (none)    fill                 +19.0       0         +10.0     8     397       108 k  --          R80, mesh vias kept over rail stacks; drop 5.18%
+R82    (none)    fill                 +24.1       0         +10.0     6     0         107 k  --          R80, rail stacks of four cuts; drop 2.94%
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed, R28 to R32 and R34 on settings
 that were tried on top of commits da4c157 and ccaa70c and not committed, and R42 to R73
 on settings tried on top of d001c99, R41's code, from the floorplan on with R41's
-netlist; their changes are listed in the closure record, and those of R48, R62 and R70 were
-committed for R74. The records below explain
+netlist, as were R75 to R79 on top of 3eefe37 and R81 and R82 on top of c660ca4; their changes are listed in the closure
+record, and those of R48, R62 and R70 were committed for R74, and R80 is c660ca4. The records below explain
 the runs that decided something.
 
 * `First full synthesis <first_synthesis.rst>`_ (R5)
 * `Trial placement <trial_placement.rst>`_ (R7 to R12)
 * `Clock tree and global route <clock_tree.rst>`_ (R13)
 * `Routing <routing.rst>`_ (R14 to R26)
-* `Closure <closure.rst>`_ (R27 to R72: static drop, overflow, stage slack, fanout, leakage recovery)
+* `Closure <closure.rst>`_ (R27 to R82: static drop, overflow, stage slack, fanout, leakage recovery)
 * `Sign-off <signoff.rst>`_ (S1 to S11, on R21, R22, R24, R26, R27, R33, R35, R38 and R41)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement

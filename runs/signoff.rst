@@ -3,10 +3,10 @@ Sign-off
 
 Eleven sign-off runs judged the routed layouts. Each is ``signoff run
 signoff/guava_prach.toml`` with four jobs, from the project's root, some
-with ``--only``. S4 to S11 are whole runs (S10 stopped); S6 to S8, S10 and
-S11 ran under ``make signoff`` on a clean clone of their commit, which
-rebuilt the layout from the RTL first. The README's figures are S11's, on
-R41.
+with ``--only``. S4 to S13 are whole runs (S10 stopped); S6 to S8 and S10 to
+S13 ran under ``make signoff`` on a clean clone of their commit, which
+rebuilt the layout from the RTL first. The README's figures are S13's, on
+R80.
 
 =====  ======  ==================================================  =================================================
 Run    Layout  Checks                                              Result
@@ -22,6 +22,8 @@ S8     R35     all, with ``--record``                              SIGNOFF OPEN,
 S9     R35     all, with ``--release``                             SIGNOFF FAIL, power and ir, 94 minutes
 S10    R38     all, with ``--record``                              stopped after 14 checks; crossings failed
 S11    R41     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 66 minutes
+S12    R74     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool); view check failed, 46 minutes
+S13    R80     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 69 minutes
 =====  ======  ==================================================  =================================================
 
 S1: shift mode and port buffers
@@ -443,3 +445,128 @@ memories' leakage is most of the 1.41 mW of leakage in all.
 The release bars were not run on R41: S9 showed on R35 that they fail on
 the power and drop checks while those stop on the memory powers of 0 mW,
 and nothing in R41 changes that.
+
+S12
+---
+
+S12 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+3eefe37, the code of R74 (the region under the banks, ``u_residual3``
+facing west, the memories' hold left to the repair on the routes, rail
+stacks of three cuts). It rebuilt R74 from the RTL and ran the project's
+checks and sign-off in 46 minutes. Sign-off passed the same 25 checks as
+S11, and power and ir stayed open as tool rows::
+
+   SIGNOFF OPEN guava_prach (not signed off): 25 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +60.9 ps at SS (TT +175.6, FF +231.3), hold +0.8 ps at
+FF (TT +12.3, SS +23.4), shift setup +4,832 ps; clock skew 65.6 ps, port
+skew 45.8 ps, clock slew 34.7 ps; 105,086 placed cells at 59.03%; 73,692
+DRC markers in stock rules and none beyond; coverage and mutants as in S11;
+56.6 mW at the workload (memories 38.56 mW, logic 18.05 mW, leakage
+1.44 mW). The project's own checks passed but one: stage slack 54.2 to
+182.1 ps on the 58 judged groups, fanout at most 24, SLVT 6.4%, the scan
+shift, and the own drop at 2.99% on VDD and 2.50% on VSS at
+``u_ifft.u_delay64``, against 2.15% and 2.35% in S11. The view check
+failed at FF: four output hold budgets were missed, by 30.5 ps on
+``scan_out[6]`` and 7.2 to 16.3 ps on ``m_axis_detection_tdata``,
+``tlast`` and ``tvalid``, since the budgets count from the block's latest
+clock arrival, which the memory clock of ``u_residual0`` had moved from
+215.7 ps to 253.4 ps at FF (see the closure record, The clock at the
+memories). R80 opens the pin channels to the trees, and S13 judges it.
+
+S13
+---
+
+S13 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+c660ca4, the code of R80: R74 with the pin channels opened to the trees and
+the repairs. It rebuilt R80 from the RTL, ran the project's checks, the
+view check and the scan shift, then sign-off and the own drop check; 69
+minutes in all, while CI-13 ran beside it. Its verdict lines::
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   OPEN  power        0 of 1 items passed
+   OPEN  ir           0 of 1 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF OPEN guava_prach (not signed off): 25 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Power and ir stop as before, with "power.macro_mw: fakeram_256x128 must be
+a macro of the layout, with a power above zero" (signoff 1.6d), after the
+power check has written its instance table. The rtl check proved 19,233 of
+21,343 registers' next states and found no difference in 64 random runs of
+20,000 cycles. The project's own checks in the same run all passed:
+utilization (58.83% with taps), SLVT share (3.2%), register fanout (at most
+24), the stage-slack window (58 judged groups, 29.0 to 199.0 ps), the
+stage-slack check failing on its narrowed window (33 of 58 outside 0 to
+100 ps), the clock report at three corners, the view check (least margin
+6.5 ps at SS and 2.7 ps at FF), the scan shift through all eight chains
+(and its cut chain failing alone), and the own drop check::
+
+   pass  VDD: worst static drop 20.9 mV, 2.99% of 0.70 V (at most 3.0%), at u_ifft.u_delay64.u_ram (236.5500, 154.3680)
+   pass  VSS: worst static drop 17.5 mV, 2.50% of 0.70 V (at most 3.0%), at u_ifft.u_delay64.u_ram (236.5500, 154.3680)
+
+=============================  ===================================  =========
+Figure (S13, R80)              Value                                Limit
+=============================  ===================================  =========
+Setup slack, SS, functional    +32.5 ps (TT +171.1, FF +231.0)      >= 0
+Hold slack                     +5.8 ps at FF (TT +17.3, SS +19.6)   >= 0
+Setup slack, SS, shift         +4,835 ps                            >= 0
+Clock arrival, core_clk        290.9 ps at SS (TT 215.0, FF 172.1)
+Clock skew (sign-off's)        49.0 ps; port skew 18.1 ps
+Clock slew at TT               31.5 ps                              <= 60 ps
+Power at the workload          56.4 mW (memories 38.55 mW),
+                               from the instance table
+Static drop (own check)        2.99% (VDD), 2.50% (VSS)             <= 3%
+Router markers                 0                                    0
+DRC markers beyond stock       0 (71,393 in stock rules)            0
+Synthesized, placed cells      89,886; 104,059
+Utilization                    58.83%
+Coverage                       99.8% lines, 98.7% branches          90%
+Mutants                        93.3%, 90.0% in control              85%, 70%
+=============================  ===================================  =========
+
+Each memory's power in the instance table, against the specification's
+assumption for the drop:
+
+========================  ====================  ==========  ==========
+Memory                    Type                  Power (mW)  Assumed
+========================  ====================  ==========  ==========
+u_ifft.u_delay128.u_ram   fakeregfile_128x64    5.850       2
+u_ifft.u_delay256.u_ram   fakeregfile_128x64    5.863       2
+u_ifft.u_delay64.u_ram    fakeregfile_64x64     5.850       2
+u_ifft.u_delay512.u_ram   fakeram_256x64        3.004       3
+u_profile.u_ram           fakeram_256x64        3.004       3
+u_residual0.u_ram         fakeram_256x128       2.996       3
+u_residual1.u_ram         fakeram_256x128       2.996       3
+u_residual2.u_ram         fakeram_256x128       2.995       3
+u_residual3.u_ram         fakeram_256x128       2.995       3
+u_roots.u_ram             fakeram_256x128       3.003       3
+========================  ====================  ==========  ==========
+
+The four residual banks draw up to 0.17% less than the 3 mW that the
+specification assumes (five memories in S11, with ``u_roots`` among them).
+The logic took 17.9 mW and its leakage 0.118 mW after the leakage
+recovery; leakage in all was 1.41 mW. No release run was made on R80, for
+the reason given under S11.
