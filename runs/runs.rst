@@ -170,3 +170,12 @@ floorplan gate failed as the listed miss, in 25 minutes::
 CI-11 is ``make ci`` on a clean clone of commit fdbb9fa, after the records
 of R42 and R43: the same nineteen steps passed and the floorplan gate
 failed as the listed miss, in 24 minutes.
+
+CI-12 is ``make ci`` on a clean clone of commit f8deb29, the code of R74
+with its records, CI-13 on c660ca4, the code of R80, run beside S13, and
+CI-14 on c5cc344, whose flow files differ from c660ca4 in comments only.
+Each passed the same nineteen steps, the floorplan gate failing as the
+listed miss, in 24, 24 and 22 minutes::
+
+   ci: failed: none
+   19 passed, 0 failed, 1 listed misses

@@ -212,7 +212,7 @@ Figures come from these runs (see [runs/runs.rst](runs/runs.rst)). R80 is
 the flow on the RTL of commit `d001c99` with the flow files of `c660ca4`;
 S13 rebuilt it from a clean clone of `c660ca4` and judged it; CI-13 is
 `make ci` on a clean clone of `c660ca4` (19 passed, 0 failed, the
-floorplan gate as the listed miss), and CI-14 on the last commit, whose
+floorplan gate as the listed miss), and CI-14 the same on `c5cc344`, whose
 flow files differ from `c660ca4` in comments only. Later commits change
 only the documents, the run records and those comments. The closure work is in [runs/closure.rst](runs/closure.rst),
 the routing work in [runs/routing.rst](runs/routing.rst) and the sign-off
@@ -242,7 +242,7 @@ project's checks of the routed design, fanout and the stage-slack window
 among them (and sees the stage-slack check fail on a narrowed window). A
 step whose key stands in `signoff/pending` counts as a listed miss. It
 ends with a line `N passed, N failed, N listed misses`, in about 25
-minutes (CI-12, CI-13: 24 minutes each).
+minutes (CI-12 to CI-14: 22 to 24 minutes).
 
 `make signoff` rebuilds the design from the committed files to GDS and the
 hand-off views, runs the project's own checks of the routed design, the
