@@ -177,6 +177,10 @@ Band under the residual banks                  core edge to 10 µm east of
                                                the banks (R29)                      30%
 Strip along the east edge of ``u_residual3``   12 µm east of it, up to the core
                                                top                                  30%
+Strip along the west edge of ``u_roots``       12 µm west of it, up to the core
+                                               top (R87)                            30%
+Pin channels                                   between each pair of memories that
+                                               face each other                      0%
 =============================================  ===================================  ======
 
 The strip lay along the pins of ``u_residual3`` while they faced the bay.
@@ -199,6 +203,20 @@ database to the end, and the legalizer keeps other cells out of it, which
 leaves room in the band's top for the routes out of the channels: taken out
 after global placement (R56), it left 212 tracks of overflow against 111.
 `Closure <../runs/closure.rst>`_ has the trials.
+
+The pin channels are reserved for the memories' hold and clock buffers,
+and hold partial blockages of 50% from the floorplan to the clock tree
+stage, which takes them out. The legalizer takes a partial blockage for a
+full one, so global placement is kept out of the channels altogether: at
+50% it had put 2,331 cells into them (R80), which the legalizer moved to
+piles of up to 106% density below the IFFT memories and below the region.
+In the same way, every cell that stands in the region when a stage
+legalizes joins the region's group, since the legalizer moves other cells
+out of it. With both (R87), the first global route fell from 7,357 tracks
+of overflow to 3,220, and the densest 4 µm box from 106% to 96%. An M9
+strap crosses the west edge of ``u_roots``, and the memory's supply stacks
+under it take M6 tracks at each of its supply pins, so the bay's edge there
+is thinned as well.
 
 Global placement also swells cells where its trial routes are crowded.
 Global routing keeps 25% of each track back on M2 to M5 and 20% on M6 and

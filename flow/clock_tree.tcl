@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
 }
 
 # Legalize and check
+join_bank_region
 detailed_placement
 check_placement -verbose
 

@@ -7,6 +7,7 @@ file mkdir $out
 open_checkpoint $::env(FLOW_IN)
 
 # Legalize and check
+join_bank_region
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,6 +30,35 @@ set strip [odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] \
   [expr {round(($core_margin + $core_height_placed) * $dbu)}]]
 $strip setMaxDensity $residual_band_max_density
 
+# Thin out the strip along the west edge of u_roots
+# An M9 strap crosses that edge, and the memory's own supply stacks under it take M6 tracks at
+# every supply pin, where M6 is the only horizontal layer over a memory. With the channels
+# closed to global placement (R85), the gcells along the edge kept 3 to 6 horizontal tracks,
+# which the wires from the bay's cells across u_roots overflowed; with the strip (R86, R87),
+# none did.
+set roots_left [expr {[[[$block findInst u_roots.u_ram] getBBox] xMin] / double($dbu)}]
+set roots_bottom [expr {[[[$block findInst u_roots.u_ram] getBBox] yMin] / double($dbu)}]
+set roots_strip [odb::dbBlockage_create $block \
+  [expr {round(($roots_left - $residual_strip_width) * $dbu)}] [expr {round($roots_bottom * $dbu)}] \
+  [expr {round($roots_left * $dbu)}] [expr {round(($core_margin + $core_height_placed) * $dbu)}]]
+$roots_strip setMaxDensity $residual_band_max_density
+
+# Close the pin channels to global placement
+# The legalizer takes the channels' partial blockages for full ones. It moved the 2,331 cells
+# that global placement had put into them (R80) to the nearest free rows, into piles below the
+# IFFT memories, below the bank region and at the strip's corner beside u_residual3, where R80's
+# last overflow lay. The clock tree stage opens the channels to the trees and the repairs.
+set channel_boxes {}
+foreach blockage [$block getBlockages] {
+  if {abs([$blockage getMaxDensity] - $channel_max_density) < 0.01} {
+    lappend channel_boxes [$blockage getBBox]
+  }
+}
+set closed_channels {}
+foreach box $channel_boxes {
+  lappend closed_channels [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # Hold the bank select and the canceller's stored-word registers under the residual banks
 # These cells take the banks' read data and drive their write data. Placed in the bay, they drew
 # the banks' nets across u_residual3 on M6, its only free horizontal layer (R41, R44). Held in
@@ -61,6 +90,10 @@ puts "global placement: $bank_members cells held under the residual banks"
 global_placement -timing_driven -routability_driven -density $place_density
 odb::dbBlockage_destroy $band
 odb::dbBlockage_destroy $strip
+odb::dbBlockage_destroy $roots_strip
+foreach blockage $closed_channels {
+  odb::dbBlockage_destroy $blockage
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -33,6 +33,7 @@ set_false_path -hold -to [memory_input_pins]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_bank_region
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 write_guides $out/route.guide

@@ -16,6 +16,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Legalize, then repair setup in the functional mode on the legal wires
 # Repair on the global placement lost its gains when legalization moved cells by tens of um.
+join_bank_region
 detailed_placement
 repair_timing -setup -setup_margin $repair_setup_margin
 

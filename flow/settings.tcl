@@ -199,6 +199,36 @@ proc memory_input_pins {} {
   return [get_pins $pins]
 }
 
+# Take the cells that stand in the bank region into its group
+# The legalizer moves every cell that is no member out of a region, to the nearest free rows.
+# In R80 that took the 333 other cells that global placement had put into the region, and the
+# repairs' buffers there, into the piles at the strip's corner beside u_residual3 and below the
+# region. Each legalization therefore first adds the cells whose centre lies in the region to it.
+proc join_bank_region {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion bank_side]
+  if {$region eq "NULL"} {
+    return
+  }
+  set group [$block findGroup bank_side]
+  set joined 0
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "bank region: $joined cells joined, [llength [$group getInsts]] in all"
+}
+
 # Open a checkpoint at the slow and fast corners
 proc open_corner_checkpoint {file} {
   read_db $file
