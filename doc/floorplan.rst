@@ -128,8 +128,8 @@ tree stage takes the channels' blockages out, once the logic is placed, so
 that the trees and the repairs use the channels as the reservation meant.
 Taking them out right after global placement instead (R78) let the logic
 fill the channels and left 18 tracks of overflow at their mouths, against
-3. The logic that the legalizer moves out of the channels and the region
-still piles up below the region, a known weakness.
+3. Since R87 global placement is kept out of the channels as well, so
+the legalizer has no logic to move out of them (see `Room for routes`_).
 
 Band under the macros
 ---------------------

@@ -9,9 +9,9 @@ supply, the clocks, resets and scan, and the port budgets that the block
 was closed against. The ports themselves are described in the interface
 specification, section Ports.
 
-Every figure names its run. R80 is the last routed layout, and S13 is the
+Every figure names its run. R87 is the last routed layout, and S14 is the
 full sign-off run on it (see the README for its verdict). The pin spans
-are R26's where so marked; R80 keeps R26's outline and pin rules.
+are R26's where so marked; R87 keeps R26's outline and pin rules.
 
 Outline
 -------
@@ -95,16 +95,16 @@ the block half of that, 1.5%, with the feed points above, and leaves the
 other 1.5% to the SoC grid that feeds those points. Size your grid so that
 each point stays within 1.5% of the supply, 10.5 mV at 0.7 V.
 
-The current to plan for is the power at the workload, 56.4 mW at TT
-(S13's power table), about 81 mA on each rail of one block at 0.7 V,
+The current to plan for is the power at the workload, 56.7 mW at TT
+(S14's power table), about 81 mA on each rail of one block at 0.7 V,
 or 1.5 mA a feed point on average. 38.6 mW of it is the memories'
 Liberty power (see `Memories`_).
 
 ==========================  ================================  =====================================
 Figure                      Value                             Run
 ==========================  ================================  =====================================
-Static drop, VDD            2.99%, 20.9 mV at ``u_delay64``   S13, own check
-Static drop, VSS            2.50%, 17.5 mV at ``u_delay64``   S13, own check
+Static drop, VDD            2.99%, 20.9 mV at ``u_delay64``   S14, own check
+Static drop, VSS            2.50%, 17.5 mV at ``u_delay64``   S14, own check
 Block's share, met          no, see below
 ==========================  ================================  =====================================
 
@@ -135,23 +135,23 @@ cfg_clk   4 ns    120 ps setup,    driven by BUFx2_ASAP7_75t_R
 ========  ======  ===============  ============================  ==============================
 
 The insertion delays below are from the port to every clock pin, memory
-pins and lockup latches included, measured on R80 in S13 with its hand-off
+pins and lockup latches included, measured on R87 in S14 with its hand-off
 parasitics. You balance the SoC's tree to them.
 
 ========  ======  =============  ===========  ========
 Clock     Corner  Earliest (ps)  Latest (ps)  Run
 ========  ======  =============  ===========  ========
-core_clk  SS      246.3          336.4        S13
-core_clk  TT      182.1          253.2        S13
-core_clk  FF      145.6          205.7        S13
-cfg_clk   SS      138.7          166.8        S13
-cfg_clk   TT      102.7          124.1        S13
-cfg_clk   FF      82.2           99.5         S13
+core_clk  SS      270.0          344.0        S14
+core_clk  TT      200.9          256.5        S14
+core_clk  FF      159.4          207.9        S14
+cfg_clk   SS      146.7          173.4        S14
+cfg_clk   TT      104.5          123.2        S14
+cfg_clk   FF      80.4           94.8         S14
 ========  ======  =============  ===========  ========
 
-Sign-off reported a mean clock arrival of 290.9 ps at SS, 215.0 ps at TT
-and 172.1 ps at FF for ``core_clk``, and 154.6, 114.3 and 91.4 ps for
-``cfg_clk``, with a skew of 49.0 ps (S13). The port budgets below are
+Sign-off reported a mean clock arrival of 306.0 ps at SS, 226.4 ps at TT
+and 181.2 ps at FF for ``core_clk``, and 163.3, 116.2 and 89.6 ps for
+``cfg_clk``, with a skew of 29.5 ps (S14). The port budgets below are
 counted from the mean clock arrival inside the block, so a SoC tree that
 is balanced to the mean arrival sees exactly those budgets.
 
@@ -196,8 +196,9 @@ models were written in the functional mode, so they hold these arcs:
 
 The view check confirms that every arc of both models fits its budget,
 with the insertion delay taken at whichever end of its range is worse.
-On the views of S13 the least margin was 6.5 ps at SS and 2.7 ps at FF,
-both on the input hold of ``s_axis_tone_tdata``. Paths from the register
+On the views of S14 the least margin was 48.8 ps at SS, on the input hold
+of ``scan_in[5]``, and 14.1 ps at FF, on the input hold of
+``cfg_wdata[25]``. Paths from the register
 clock to the core clock, and back, are bounded to one core period (941 ps,
 10 ns in shift) with no hold check.
 
@@ -236,7 +237,7 @@ stitched by location. Every flop but the reset synchronizers is a scan flop
 ``scan_en`` is high.
 
 ==========  =====================  ===============================  ===================
-Chain       Scan flops (R80)       Clocks                           Ends on
+Chain       Scan flops (R87)       Clocks                           Ends on
 ==========  =====================  ===============================  ===================
 0, 5, 6     2,667 each             core_clk                         core_clk
 1 to 4      2,667 each             core_clk, then a lockup latch,   cfg_clk
@@ -244,7 +245,7 @@ Chain       Scan flops (R80)       Clocks                           Ends on
 7           2,663                  core_clk                         core_clk
 ==========  =====================  ===============================  ===================
 
-The final netlist of R80 holds 21,332 scan flops (21,996 in R26 to R35)
+The final netlist of R87 holds 21,332 scan flops (21,996 in R26 to R35)
 and four lockup latches. Each
 lockup latch is a DLLx1 on ``core_clk`` between the last ``core_clk`` flop
 and the first ``cfg_clk`` flop of its chain. The scan flop has only an
@@ -254,9 +255,9 @@ chain's sense from the netlist.
 
 To shift, you hold ``scan_en`` high and both resets released, and run both
 clocks as the shift clock, at 10 ns. The shift mode was signed off at that
-period with 3 ns budgets on every port, and had +4,835 ps of setup slack
-at SS (S13). The shift simulation ran ``cfg_clk`` 2 ns behind ``core_clk``
-and passed bit for bit through all eight chains of the final netlist of S13.
+period with 3 ns budgets on every port, and had +4,766 ps of setup slack
+at SS (S14). The shift simulation ran ``cfg_clk`` 2 ns behind ``core_clk``
+and passed bit for bit through all eight chains of the final netlist of S14.
 
 ``scan_en`` reaches every scan enable, clock gates included, through a
 buffer tree. The layout bounded that tree to settle within one core period
@@ -277,7 +278,7 @@ therefore rest on the typical models and are estimates:
 * Every path into or out of a memory at SS and FF, in sign-off and in the
   Liberty models of the block, hold into the memories at FF among them.
 * The power at the workload, of which 38.6 mW is the memories' Liberty
-  power (S13's power table).
+  power (S14's power table).
 * The static drop near the memories, where it is worst.
 
 The memories were taken as black boxes from their LEF in DRC and LVS.

@@ -423,6 +423,68 @@ the mesh's vias and taking out the stacks' V8 cuts instead (R81) read
 5.18%, left 8 and 397 router markers. R80 keeps three cuts, and the thin
 margin is listed.
 
+Piles from the legalizer, R83 to R89
+------------------------------------
+
+R80's last 3 tracks lay where horizontal and vertical wires crossed the
+south-east corner of ``u_residual3``, and the nets on them ran from a pile
+of cells at the strip's corner down into the bank region. A count of the
+cells in a 4 by 4 µm box at that corner found 7 after global placement and
+153 after the first legalization, in R80's own databases. The cells came
+from two places. Global placement had put 2,331 cells into the pin
+channels, which the 50% blockages allow, and 333 cells that are no members
+into the bank region; the legalizer takes the channels' blockages for full
+ones and keeps every other cell out of a region, so it moved all of them to
+the nearest free rows. Those of the channel between ``u_residual2`` and
+``u_residual3`` went to the strip's corner, since the region fills the
+band below them, and the others to piles below the IFFT memories (up to
+106% of a 4 µm box) and below the region. Each run below took R80's
+netlist from the floorplan to global route with four threads.
+
+=====  ==============================================  =====  =====  =======  ============
+Run    Change                                          First  Final  WNS ps   Hold buffers
+=====  ==============================================  =====  =====  =======  ============
+R80    (S13)                                           3      3      +25.9    7,752
+R83    R80, each legalization first adds the cells     8      6      +20.3    7,791
+       standing in the region to its group
+R84    R83 and the channels closed to global           17     14     +20.7    8,518
+       placement
+R85    R80 and the channels closed to global           22     19     +19.4    8,125
+       placement
+R86    R85 and a strip at 30% along the west edge of   10     7      +20.6    9,607
+       ``u_roots``
+R87    R84 and the strip along ``u_roots``, from       2      1      +33.5    8,423
+       commit 716df01, to GDS
+=====  ==============================================  =====  =====  =======  ============
+
+Closing the channels took the first global route's overflow, before the
+router's rounds against it, from 7,357 tracks (R80) to 2,484 (R85) and
+3,220 (R87), and the share of gcell edges short of physical tracks from
+1,077 to 121 and 206. The router's rounds then end after the sixth, as
+before, and left more overflow in R84 to R86 than in R80: along the west
+edge of ``u_roots``, where an M9 strap crosses the edge and the memory's
+own supply stacks under it take M6, the only horizontal layer over a
+memory, at each supply pin, and the cells of the bay stood at the edge.
+The strip along that edge (R86, R87) took it away. R87 leaves 1 track, on
+M6 where a rail stack column crosses a spot of 74 to 77% density just east
+of the band's end, which the canceller fills in global placement (218 of
+the 229 cells of that 8 by 8 µm box). Taken to GDS, R87 closed the detailed
+routes from 5,604 markers in the first pass to none in the sixth, and ended
+the flow at +36.6 ps setup and +9.9 ps hold (R80: +28.6 and +7.8). The
+project's drop check read 2.99% on VDD and 2.50% on VSS, as in R80. The
+pile at the strip's corner fell to 82 cells in R83 and the densest 4 µm
+box of the die from 106% to 96% in R87.
+
+R88 added arrays of three rows of seven V8 cuts on each side of every
+rail stack where an M8 strap or a memory's line crosses an M9 strap of its
+net, 11,243 in all, on R87 (the routes came out the same). The drop check
+read 2.84% on VDD but 2.63% on VSS, up from 2.50%, and 2.65% with one row
+of cuts; since added cuts can't raise a drop, the power-grid solver's
+reading of these vias is in doubt, and the change was not taken. R89 gave
+R87's rails' stacks four cuts a row, as R82 did on R80: the first route
+left 11 tracks and the last 7, back along the west edge of ``u_roots``, so
+R87 keeps three.
+
 Not checked here
 ----------------
 

@@ -90,20 +90,28 @@ R79    (none)    global route         +19.8       0         +10.0     6     not 
 R80    c660ca4   GDS                  +25.9       0         +10.0     3     0         108 k  16,568      R74, channels opened at the tree; S13
 R81    (none)    fill                 +19.0       0         +10.0     8     397       108 k  --          R80, mesh vias kept over rail stacks; drop 5.18%
 R82    (none)    fill                 +24.1       0         +10.0     6     0         107 k  --          R80, rail stacks of four cuts; drop 2.94%
+R83    (none)    global route         +20.3       0         +10.0     6     not run   102 k  --          R80, region takes the cells standing in it
+R84    (none)    global route         +20.7       0         +10.0     14    not run   103 k  --          R83, channels closed to global placement
+R85    (none)    final                +19.4       0         +10.0     19    0         102 k  --          R80, channels closed to global placement
+R86    (none)    global route         +20.6       0         +10.0     7     not run   104 k  --          R85, strip along u_roots
+R87    716df01   GDS                  +33.5       0         +10.0     1     0         106 k  16,619      R84 and the strip along u_roots; S14
+R88    (none)    GDS                  +33.5       0         +10.0     1     0         106 k  16,619      R87, V8 arrays beside the rail stacks; not taken
+R89    (none)    global route         +19.6       0         +10.0     7     not run   107 k  --          R87, rail stacks of four cuts
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed, R28 to R32 and R34 on settings
 that were tried on top of commits da4c157 and ccaa70c and not committed, and R42 to R73
 on settings tried on top of d001c99, R41's code, from the floorplan on with R41's
-netlist, as were R75 to R79 on top of 3eefe37 and R81 and R82 on top of c660ca4; their changes are listed in the closure
-record, and those of R48, R62 and R70 were committed for R74, and R80 is c660ca4. The records below explain
+netlist, as were R75 to R79 on top of 3eefe37, R81 and R82 on top of c660ca4, R83 to R86 on top of
+c660ca4 and R88 and R89 on top of 716df01; their changes are listed in the closure
+record, and those of R48, R62 and R70 were committed for R74, and R80 is c660ca4; R87 is commit 716df01, whose changes R83 to R86 tried one by one. The records below explain
 the runs that decided something.
 
 * `First full synthesis <first_synthesis.rst>`_ (R5)
 * `Trial placement <trial_placement.rst>`_ (R7 to R12)
 * `Clock tree and global route <clock_tree.rst>`_ (R13)
 * `Routing <routing.rst>`_ (R14 to R26)
-* `Closure <closure.rst>`_ (R27 to R82: static drop, overflow, stage slack, fanout, leakage recovery)
+* `Closure <closure.rst>`_ (R27 to R89: static drop, overflow, stage slack, fanout, leakage recovery, piles)
 * `Sign-off <signoff.rst>`_ (S1 to S11, on R21, R22, R24, R26, R27, R33, R35, R38 and R41)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
@@ -176,6 +184,13 @@ with its records, CI-13 on c660ca4, the code of R80, run beside S13, and
 CI-14 on c5cc344, whose flow files differ from c660ca4 in comments only.
 Each passed the same nineteen steps, the floorplan gate failing as the
 listed miss, in 24, 24 and 22 minutes::
+
+   ci: failed: none
+   19 passed, 0 failed, 1 listed misses
+
+CI-15 is ``make ci`` on a clean clone of commit 716df01, the code of R87,
+run beside S14: the same nineteen steps passed and the floorplan gate
+failed as the listed miss, in 21 minutes::
 
    ci: failed: none
    19 passed, 0 failed, 1 listed misses

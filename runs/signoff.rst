@@ -1,12 +1,12 @@
 Sign-off
 ========
 
-Eleven sign-off runs judged the routed layouts. Each is ``signoff run
+Fourteen sign-off runs judged the routed layouts. Each is ``signoff run
 signoff/guava_prach.toml`` with four jobs, from the project's root, some
-with ``--only``. S4 to S13 are whole runs (S10 stopped); S6 to S8 and S10 to
-S13 ran under ``make signoff`` on a clean clone of their commit, which
-rebuilt the layout from the RTL first. The README's figures are S13's, on
-R80.
+with ``--only``. S4 to S14 are whole runs (S10 stopped); S6 to S8 and S10 to
+S14 ran under ``make signoff`` on a clean clone of their commit, which
+rebuilt the layout from the RTL first. The README's figures are S14's, on
+R87.
 
 =====  ======  ==================================================  =================================================
 Run    Layout  Checks                                              Result
@@ -24,6 +24,7 @@ S10    R38     all, with ``--record``                              stopped after
 S11    R41     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 66 minutes
 S12    R74     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool); view check failed, 46 minutes
 S13    R80     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 69 minutes
+S14    R87     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 55 minutes
 =====  ======  ==================================================  =================================================
 
 S1: shift mode and port buffers
@@ -570,3 +571,107 @@ specification assumes (five memories in S11, with ``u_roots`` among them).
 The logic took 17.9 mW and its leakage 0.118 mW after the leakage
 recovery; leakage in all was 1.41 mW. No release run was made on R80, for
 the reason given under S11.
+
+S14
+---
+
+S14 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+716df01, the code of R87: R80 with the pin channels closed to global
+placement, the cells that stand in the bank region taken into it at each
+legalization, and the strip along the west edge of ``u_roots`` (see the
+closure record, Piles from the legalizer). It rebuilt R87 from the RTL with
+the same figures as the trial, ran the project's checks, the view check and
+the scan shift, then sign-off and the own drop check; 55 minutes in all,
+while CI-15 ran beside it. Its verdict lines::
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   OPEN  power        0 of 1 items passed
+   OPEN  ir           0 of 1 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF OPEN guava_prach (not signed off): 25 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Power and ir stop as in S11 to S13, with "power.macro_mw: fakeram_256x128
+must be a macro of the layout, with a power above zero" (signoff 1.6d), after
+the power check has written its instance table; a run of the two checks
+alone on R80, rebuilt on this machine before R83, stopped the same way. The
+rtl check notes that 2,111 of its 65,410 compare points rest on 20,000
+random cycles and the rest are proved. The project's own checks in the same
+run all passed: utilization (58.56%, 58.95% with taps), SLVT share (3.7%),
+register fanout (at most 24), the stage-slack window (57 judged groups, 36.6
+to 168.4 ps), the stage-slack check failing on its narrowed window (31 of
+57 outside 0 to 100 ps), the clock report at three corners, the view check
+(least margin 48.8 ps at SS and 14.1 ps at FF), the scan shift through all
+eight chains (and its cut chain failing alone), and the own drop check::
+
+   pass  VDD: worst static drop 20.9 mV, 2.99% of 0.70 V (at most 3.0%), at u_ifft.u_delay64.u_ram (236.5500, 154.3680)
+   pass  VSS: worst static drop 17.5 mV, 2.50% of 0.70 V (at most 3.0%), at u_ifft.u_delay64.u_ram (236.5500, 154.3680)
+
+=============================  ===================================  =========
+Figure (S14, R87)              Value                                Limit
+=============================  ===================================  =========
+Setup slack, SS, functional    +46.3 ps (TT +167.8, FF +226.6)      >= 0
+Hold slack                     +9.7 ps at FF (TT +15.9, SS +27.2)   >= 0
+Setup slack, SS, shift         +4,766 ps                            >= 0
+Clock arrival, core_clk        306.0 ps at SS (TT 226.4, FF 181.2)
+Clock skew (sign-off's)        29.5 ps; port skew 12.7 ps
+Clock slew at TT               39.8 ps                              <= 60 ps
+Power at the workload          56.7 mW (memories 38.56 mW),
+                               from the instance table
+Static drop (own check)        2.99% (VDD), 2.50% (VSS)             <= 3%
+Global route overflow          1 track (R80: 3)                     0
+Router markers                 0                                    0
+DRC markers beyond stock       0 (70,499 in stock rules)            0
+Synthesized, placed cells      89,886; 105,936
+Utilization                    58.95%
+Coverage                       99.8% lines, 98.7% branches          90%
+Mutants                        93.3%, 90.0% in control              85%, 70%
+=============================  ===================================  =========
+
+Each memory's power in the instance table, against the specification's
+assumption for the drop:
+
+========================  ====================  ==========  ==========
+Memory                    Type                  Power (mW)  Assumed
+========================  ====================  ==========  ==========
+u_ifft.u_delay128.u_ram   fakeregfile_128x64    5.850       2
+u_ifft.u_delay256.u_ram   fakeregfile_128x64    5.864       2
+u_ifft.u_delay64.u_ram    fakeregfile_64x64     5.849       2
+u_ifft.u_delay512.u_ram   fakeram_256x64        3.008       3
+u_profile.u_ram           fakeram_256x64        3.004       3
+u_residual0.u_ram         fakeram_256x128       2.996       3
+u_residual1.u_ram         fakeram_256x128       2.995       3
+u_residual2.u_ram         fakeram_256x128       2.995       3
+u_residual3.u_ram         fakeram_256x128       2.995       3
+u_roots.u_ram             fakeram_256x128       3.003       3
+========================  ====================  ==========  ==========
+
+The four residual banks again draw up to 0.17% less than the 3 mW that the
+specification assumes. The logic took 18.2 mW and its leakage 0.119 mW
+after the leakage recovery; leakage in all was 1.41 mW. Against S13, setup
+at SS gained 13.8 ps and hold at FF 3.9 ps, the clock skew fell from 49.0
+to 29.5 ps, and the least margin of the hand-off views rose from 2.7 to
+14.1 ps at FF. No release run was made on R87, for the reason given under
+S11.

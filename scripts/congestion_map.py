@@ -47,12 +47,15 @@ def read_layout(def_path, lef_paths):
 def read_congestion(path):
     text = open(path).read()
     cells = []
-    for capacity, usage, box in re.findall(
-            r"capacity:(\d+)\s+usage:(\d+)\s+congestion:\d+\s+bbox = (\([^)]*\)\s*-\s*\([^)]*\))", text):
+    # The edge's overflow is its congestion figure: capacity and usage are rounded, and an edge
+    # reported at 14 of 14 tracks can still be one track over (R87).
+    for overflow, box in re.findall(
+            r"capacity:\d+\s+usage:\d+\s+congestion:(\d+)\s+bbox = (\([^)]*\)\s*-\s*\([^)]*\))", text):
         numbers = [float(value) for value in re.findall(r"-?[\d.]+", box)]
-        cells.append((numbers, int(capacity) - int(usage)))
-    if "violation type" in text and not cells:
-        fail(f"no entry of {path} could be read")
+        cells.append((numbers, int(overflow)))
+    entries = text.count("violation type")
+    if entries != len(cells):
+        fail(f"{entries - len(cells)} of the {entries} entries of {path} could not be read")
     return cells
 
 
@@ -92,11 +95,11 @@ def main():
     for x, y, w, h in macros:
         fill(x, y, x + w, y + h, (190, 190, 190))
     over_edges = 0
-    for (x0, y0, x1, y1), spare in cells:
-        if spare >= 0:
+    for (x0, y0, x1, y1), overflow in cells:
+        if overflow <= 0:
             continue
         over_edges += 1
-        shade = max(0, 200 - 100 * (-spare - 1))
+        shade = max(0, 200 - 100 * (overflow - 1))
         fill(x0, y0, x1, y1, (255, shade, 0))
     print(f"congestion map: {over_edges} gcell edges over their adjusted capacity")
     write_png(options.out, pixels_x, pixels_y, image)
