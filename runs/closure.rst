@@ -423,7 +423,7 @@ the mesh's vias and taking out the stacks' V8 cuts instead (R81) read
 5.18%, left 8 and 397 router markers. R80 keeps three cuts, and the thin
 margin is listed.
 
-Piles from the legalizer, R83 to R89
+Piles from the legalizer, R83 to R93
 ------------------------------------
 
 R80's last 3 tracks lay where horizontal and vertical wires crossed the
@@ -479,11 +479,37 @@ R88 added arrays of three rows of seven V8 cuts on each side of every
 rail stack where an M8 strap or a memory's line crosses an M9 strap of its
 net, 11,243 in all, on R87 (the routes came out the same). The drop check
 read 2.84% on VDD but 2.63% on VSS, up from 2.50%, and 2.65% with one row
-of cuts; since added cuts can't raise a drop, the power-grid solver's
-reading of these vias is in doubt, and the change was not taken. R89 gave
+of cuts, so the change was not taken. R89 gave
 R87's rails' stacks four cuts a row, as R82 did on R80: the first route
 left 11 tracks and the last 7, back along the west edge of ``u_roots``, so
 R87 keeps three.
+
+R90 and R91 gave the rails' stacks eight V8 cuts in place of three, which
+touches only M8 and M9, since the M8 straps and the memories' lines reach
+M9 through those cuts (S11 had eight and read 2.15%). Done in the
+floorplan (R90), it still changed the layout: the tree stage's repair took
+another turn, the global route left 4 tracks, and the flow ended at +21.2 ps
+setup against +36.6.
+Done at the finish stage (R91), the routes stayed R87's. Both read 3.02%
+on VDD at ``u_ifft.u_delay64`` and 1.88% in the logic, against 2.99% and
+1.52%, and 2.34% on VSS against 2.50%, and neither change was taken.
+Added cuts let the current take other ways, so they can raise the drop at
+one spot while they lower it elsewhere, but a rise of the logic's worst
+VDD drop from 1.52% to 1.88% is more than that explains, and R88 moved the
+two rails the other way round. The power-grid solver's reading of such
+changes is therefore in doubt, and R87's 2.99% on VDD has no real margin.
+
+R87's last track. The nets on its edge include the read data of
+``u_roots`` and ``u_profile`` (``_0016_``, ``_0055_``, ``_0592_``,
+``_0659_``, ``_0662_``), which run west along the band's top to the
+register port's read select in ``u_bank_select``. The region holds every
+cell of the bank select, also the 64 that read only those two memories,
+and their results go back east to the register block. Three tries at it
+left more: rail stacks of four cuts (R89, 7 tracks, above), those 64 cells
+left out of the region (R92: 8,240 tracks at the first route and 33 at the
+last, in the logic below the band and along ``u_roots``), and a full
+global route after the repair in place of the incremental one (R93: 5).
+R87 stays as committed, and the 1 track is listed.
 
 Not checked here
 ----------------

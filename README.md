@@ -147,8 +147,10 @@ Open, each with its figure in `signoff/pending`:
   the banks, against the flow's rule of none (R41: 441, R80: 3). Three
   tries at R80's last three tracks left 3 or more, closing the pin
   channels to global placement took the first route's overflow from 7,357
-  to 3,220 tracks and the final one to 1, and rail stacks of four cuts on
-  R87 left 7 (R89). The router ends its rounds against overflow after the
+  to 3,220 tracks and the final one to 1 (R87), and three tries at that
+  track left more: rail stacks of four cuts (R89: 7), the register port's
+  read select of `u_roots` and `u_profile` left out of the bank region
+  (R92: 33) and a full global route after the repair (R93: 5). The router ends its rounds against overflow after the
   sixth while the overflow still falls. Detailed routing closes with no
   marker.
 * The starting utilization: the RTL changes for the stage-slack window and
@@ -202,9 +204,10 @@ Known weaknesses, found by reading and by the tests:
 * The static drop on VDD at `u_ifft.u_delay64` (2.99%, S14) keeps the 3%
   by 0.01 points. The M8 straps reach M9 through the rails' stacks, whose
   cuts went from eight to three for the overflow, which raised it from
-  2.15% (S11); four cuts read 2.94% (R82). Arrays of V8 cuts added beside
-  the stacks read 2.84% on VDD but more on VSS (R88), so the solver's
-  reading of them is in doubt and they were not taken.
+  2.15% (S11); four cuts read 2.94% (R82). More V8 cuts between the M8
+  mesh and the M9 straps read less drop on one rail and more on the other
+  (R88, R90, R91: 2.84% to 3.02% on VDD), so the solver's figure moves by
+  more than the margin with such changes, and none was taken.
 * The legalizer takes a partial placement blockage for a full one and
   keeps other cells out of a region. Global placement is now kept out of
   the pin channels and the region takes the cells that stand in it, so
