@@ -280,10 +280,11 @@ M2) lay on the gcell edges at these columns, and with three it was 3
 tracks (R70). The M8 straps reach M9 through the rails' stacks as well,
 since the mesh's own vias are taken out over them, so fewer cuts raised
 the drop at the two-port memories: 2.99% on VDD at ``u_ifft.u_delay64`` in
-S12 and S13, against 2.15% in S11 with eight cuts, and 2.94% with four cuts
+S12 to S14, against 2.15% in S11 with eight cuts, and 2.94% with four cuts
 (R82). That keeps the specification's 3% by only 0.01 points. Keeping the
 mesh's vias and taking out the stacks' V8 cuts instead read 5.18% in the
-project's drop check (R81).
+project's drop check (R81), and eight V8 cuts with three below read 3.02%
+on VDD and 2.34% on VSS (R91).
 
 The M9 straps run over the macros and join their M4 supply pins. The M8
 straps stop at the macros, so a memory fed only along the one or two M9

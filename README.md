@@ -113,7 +113,7 @@ Closed:
 * Sign-off in both modes at SS, TT and FF on the routed layout: timing, clocks, electrical, constraints, equivalence with synthesis and the RTL, crossings, structure, placement, macros, grid, routing, DRC, LVS, coverage and mutants (S14).
 * The static drop under 3% on both rails, by the project's own check (see
   the open tool rows below), with 0.01 points to spare on VDD.
-* The project's own checks after routing: the stage-slack window (58
+* The project's own checks after routing: the stage-slack window (57
   judged groups in it), register fanout, SLVT share, utilization after
   routing, clock latency and skew at three corners, the view check and the
   scan shift simulation through every chain (S14, and in CI since CI-9).
@@ -150,9 +150,9 @@ Open, each with its figure in `signoff/pending`:
   to 3,220 tracks and the final one to 1 (R87), and three tries at that
   track left more: rail stacks of four cuts (R89: 7), the register port's
   read select of `u_roots` and `u_profile` left out of the bank region
-  (R92: 33) and a full global route after the repair (R93: 5). The router ends its rounds against overflow after the
-  sixth while the overflow still falls. Detailed routing closes with no
-  marker.
+  (R92: 33) and a full global route after the repair (R93: 5). The
+  router ends its rounds against overflow after the sixth while the
+  overflow still falls. Detailed routing closes with no marker.
 * The starting utilization: the RTL changes for the stage-slack window and
   the fanout target took 1.9% of the netlist's cell area out, and on the
   frozen outline cells and macros fill 55.34% of the core at the
@@ -218,15 +218,17 @@ Known weaknesses, found by reading and by the tests:
   rotator's sine table that the repair padded to the flow's 10 ps margin.
 * Which gcell edges overflow follows the placement closely: settings that
   change the database in ways that should not matter to routing moved the
-  overflow between 3 and 8 tracks (R70, R81), and each of R83 to R86, on
-  the way to R87, left more than R80.
+  overflow between 3 and 8 tracks (R70, R81), each of R83 to R86, on the
+  way to R87, left more than R80, and M8 and M9 cuts added in the
+  floorplan moved R87's 1 track to 4 (R90).
 
 Figures come from these runs (see [runs/runs.rst](runs/runs.rst)). R87 is
 the flow on the RTL of commit `d001c99` with the flow files of `716df01`;
 S14 rebuilt it from a clean clone of `716df01` and judged it; CI-15 is
 `make ci` on a clean clone of `716df01` (19 passed, 0 failed, the
 floorplan gate as the listed miss). Later commits change only the
-documents and the run records. The closure work is in [runs/closure.rst](runs/closure.rst),
+documents, the run records and the congestion map's script, and CI-16 ran
+on the last of them. The closure work is in [runs/closure.rst](runs/closure.rst),
 the routing work in [runs/routing.rst](runs/routing.rst) and the sign-off
 runs in [runs/signoff.rst](runs/signoff.rst).
 
