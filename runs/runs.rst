@@ -198,3 +198,7 @@ failed as the listed miss, in 21 minutes::
 
    ci: failed: none
    19 passed, 0 failed, 1 listed misses
+
+CI-16 is ``make ci`` on a clean clone of commit 8896ba5, the records of
+R90 to R93 on R87's code: the same nineteen steps passed and the floorplan
+gate failed as the listed miss, in 22 minutes.

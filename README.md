@@ -227,8 +227,8 @@ the flow on the RTL of commit `d001c99` with the flow files of `716df01`;
 S14 rebuilt it from a clean clone of `716df01` and judged it; CI-15 is
 `make ci` on a clean clone of `716df01` (19 passed, 0 failed, the
 floorplan gate as the listed miss). Later commits change only the
-documents, the run records and the congestion map's script, and CI-16 ran
-on the last of them. The closure work is in [runs/closure.rst](runs/closure.rst),
+documents, the run records and the congestion map's script; CI-16 is
+`make ci` on a clean clone of `8896ba5`, one of them (the same result). The closure work is in [runs/closure.rst](runs/closure.rst),
 the routing work in [runs/routing.rst](runs/routing.rst) and the sign-off
 runs in [runs/signoff.rst](runs/signoff.rst).
 
@@ -256,7 +256,7 @@ project's checks of the routed design, fanout and the stage-slack window
 among them (and sees the stage-slack check fail on a narrowed window). A
 step whose key stands in `signoff/pending` counts as a listed miss. It
 ends with a line `N passed, N failed, N listed misses`, in about 25
-minutes (CI-12 to CI-15: 21 to 24 minutes).
+minutes (CI-12 to CI-16: 21 to 24 minutes).
 
 `make signoff` rebuilds the design from the committed files to GDS and the
 hand-off views, runs the project's own checks of the routed design, the
