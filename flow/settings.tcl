@@ -118,16 +118,15 @@ set stack_cut_pitch 0.078
 # The stacks' pads on M7 may be 0.64 um wide at most (rule M7.W.2), and 8 cuts at 0.078 um
 # make 0.60 um; full-width stacks under the 1.6 um straps broke it 4,870 times (S4).
 set stack_columns 8
-# The rails' stacks to M9 take fewer cuts. Their pads on M3 and M5 close those layers'
-# tracks over the whole width of a stack at every rail, so the cells beneath reach M3 and M5
-# only on M2 out of that column, and the pads on M4 and M6 take horizontal tracks as well:
-# at eight cuts, nearly all of R62's overflow (96 tracks, 67 of them on M2) lay on the gcell
-# edges at these columns. The M8 straps reach M9 through these stacks too, since the mesh's
-# own vias are taken out over them, so the drop rose: on VDD at u_ifft.u_delay64, 2.99% in
-# S12 and S13 against 2.15% (at u_delay256) in S11, and 2.94% with four cuts (R82), within
-# the 3% of the specification by a hair. Keeping the mesh's vias and taking out the stacks'
-# V8 cuts instead read 5.18% (R81).
-set rail_stack_columns 3
+# The rails' stacks to M9 carry the M8 mesh's current as well, since the mesh's own vias are
+# taken out over them, and the memories' lines reach M9 through them. With three cuts a row
+# (R70 to R87) the global route overflowed least (R87: 1 track), but sign-off's drop check, run
+# on a scratch copy of the limits, read 3.24% on VDD at u_ifft.u_delay64 in R87, over the 3% of
+# the specification; with eight it read 2.38% on VDD and 2.52% on VSS (R94). The stacks' pads on
+# M3 and M5 close those layers over a stack's width at every rail, and their pads on M4 and M6
+# take horizontal tracks, so R94's global route left 85 tracks of overflow, none short of
+# physical tracks, which the detailed router closed.
+set rail_stack_columns 8
 
 # Routing layers
 set signal_layers M2-M7
