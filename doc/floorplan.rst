@@ -271,20 +271,20 @@ together doubled the stack's V8 cuts (R19). The stacks to the macros and
 between M8 and M9 have eight cuts a row, so that their pads are at most
 0.58 µm wide: M7 allows no wider horizontal shape than 0.64 µm, and the
 full-width pads also took the routing tracks at every crossing of a rail
-and an M9 strap (R26). The rails' stacks have three cuts a row, with pads
-about 0.2 µm wide. A stack's pads on M3 and M5 close those layers over
-its width at every rail, so that the cells beneath reach M3 only on M2 out
-of that column, and its pads on M4 and M6 take horizontal tracks: at eight
-cuts, nearly all of the overflow that R62 left (96 tracks, 67 of them on
-M2) lay on the gcell edges at these columns, and with three it was 3
-tracks (R70). The M8 straps reach M9 through the rails' stacks as well,
-since the mesh's own vias are taken out over them, so fewer cuts raised
-the drop at the two-port memories: 2.99% on VDD at ``u_ifft.u_delay64`` in
-S12 to S14, against 2.15% in S11 with eight cuts, and 2.94% with four cuts
-(R82). That keeps the specification's 3% by only 0.01 points. Keeping the
-mesh's vias and taking out the stacks' V8 cuts instead read 5.18% in the
-project's drop check (R81), and eight V8 cuts with three below read 3.02%
-on VDD and 2.34% on VSS (R91).
+and an M9 strap (R26). The rails' stacks have eight cuts a row as well,
+with pads about 0.6 µm wide, because the M8 straps and the memories' lines
+reach M9 through them, since the mesh's own vias are taken out over them.
+With three cuts (R70 to R87) the project's drop check read 2.99% on VDD at
+``u_ifft.u_delay64``, and sign-off's drop check, run on a scratch copy of
+the limits, 3.24%, over the 3%; with eight it read 2.38% on VDD and 2.52%
+on VSS (R94). A stack's pads on M3 and M5 close those layers over its width
+at every rail, so that the cells beneath reach M3 only on M2 out of that
+column, and its pads on M4 and M6 take horizontal tracks. Most of the
+global route's overflow lies at these columns: 66 of R94's 85 tracks, 82
+of them horizontal, none short of physical tracks, against 1 track with
+three cuts (R87). The detailed router closes it. Keeping the mesh's vias and taking
+out the stacks' V8 cuts instead read 5.18% in the project's drop check
+(R81), and eight V8 cuts with three below read 3.02% on VDD (R91).
 
 The M9 straps run over the macros and join their M4 supply pins. The M8
 straps stop at the macros, so a memory fed only along the one or two M9

@@ -9,9 +9,9 @@ supply, the clocks, resets and scan, and the port budgets that the block
 was closed against. The ports themselves are described in the interface
 specification, section Ports.
 
-Every figure names its run. R87 is the last routed layout, and S14 is the
+Every figure names its run. R94 is the last routed layout, and S15 is the
 full sign-off run on it (see the README for its verdict). The pin spans
-are R26's where so marked; R87 keeps R26's outline and pin rules.
+are R26's where so marked; R94 keeps R26's outline and pin rules.
 
 Outline
 -------
@@ -95,27 +95,29 @@ the block half of that, 1.5%, with the feed points above, and leaves the
 other 1.5% to the SoC grid that feeds those points. Size your grid so that
 each point stays within 1.5% of the supply, 10.5 mV at 0.7 V.
 
-The current to plan for is the power at the workload, 56.7 mW at TT
-(S14's power table), about 81 mA on each rail of one block at 0.7 V,
+The current to plan for is the power at the workload, 56.6 mW at TT
+(S15's power table), about 81 mA on each rail of one block at 0.7 V,
 or 1.5 mA a feed point on average. 38.6 mW of it is the memories'
 Liberty power (see `Memories`_).
 
 ==========================  ================================  =====================================
 Figure                      Value                             Run
 ==========================  ================================  =====================================
-Static drop, VDD            2.99%, 20.9 mV at ``u_delay64``   S14, own check
-Static drop, VSS            2.50%, 17.5 mV at ``u_delay64``   S14, own check
+Static drop, VDD            2.15%, 15.0 mV at ``u_delay256``  S15, own check
+Static drop, VSS            2.34%, 16.4 mV at ``u_delay64``   S15, own check
 Block's share, met          no, see below
 ==========================  ================================  =====================================
 
 Sign-off's drop check stops on the specification's memory powers of
 0 mW (see the README), so these figures come from the project's own
-check, ``make flow-static-drop``, which feeds the same points. Both are
-under the specification's 3% for the block with ideal feed points, but
+check, ``make flow-static-drop``, which feeds the same points. Run on a
+scratch copy of the limits with 0.001 mW a memory, sign-off's check read
+2.38% on VDD and 2.52% on VSS on the same layout, about a tenth more. Both
+are under the specification's 3% for the block with ideal feed points, but
 above the 1.5% share that the floorplan document sets aside for the block.
-Size your grid for the remaining 0.01% on VDD and 0.50% on VSS, or feed
-the block at more points near the IFFT memories in the north-east corner,
-where the drop is worst. Four blocks draw about 324 mA on each rail.
+Size your grid for the remaining 0.62% on VDD and 0.48% on VSS, by
+sign-off's figures, or feed the block at more points near the IFFT
+memories in the north-east corner, where the drop is worst. Four blocks draw about 324 mA on each rail.
 
 Clocks
 ------
@@ -135,23 +137,23 @@ cfg_clk   4 ns    120 ps setup,    driven by BUFx2_ASAP7_75t_R
 ========  ======  ===============  ============================  ==============================
 
 The insertion delays below are from the port to every clock pin, memory
-pins and lockup latches included, measured on R87 in S14 with its hand-off
+pins and lockup latches included, measured on R94 in S15 with its hand-off
 parasitics. You balance the SoC's tree to them.
 
 ========  ======  =============  ===========  ========
 Clock     Corner  Earliest (ps)  Latest (ps)  Run
 ========  ======  =============  ===========  ========
-core_clk  SS      270.0          344.0        S14
-core_clk  TT      200.9          256.5        S14
-core_clk  FF      159.4          207.9        S14
-cfg_clk   SS      146.7          173.4        S14
-cfg_clk   TT      104.5          123.2        S14
-cfg_clk   FF      80.4           94.8         S14
+core_clk  SS      280.6          354.7        S15
+core_clk  TT      206.4          262.0        S15
+core_clk  FF      164.0          210.3        S15
+cfg_clk   SS      151.6          177.0        S15
+cfg_clk   TT      107.5          125.7        S15
+cfg_clk   FF      82.4           96.8         S15
 ========  ======  =============  ===========  ========
 
-Sign-off reported a mean clock arrival of 306.0 ps at SS, 226.4 ps at TT
-and 181.2 ps at FF for ``core_clk``, and 163.3, 116.2 and 89.6 ps for
-``cfg_clk``, with a skew of 29.5 ps (S14). The port budgets below are
+Sign-off reported a mean clock arrival of 316.4 ps at SS, 234.4 ps at TT
+and 187.4 ps at FF for ``core_clk``, and 168.3, 119.4 and 91.9 ps for
+``cfg_clk``, with a skew of 28.1 ps (S15). The port budgets below are
 counted from the mean clock arrival inside the block, so a SoC tree that
 is balanced to the mean arrival sees exactly those budgets.
 
@@ -196,9 +198,8 @@ models were written in the functional mode, so they hold these arcs:
 
 The view check confirms that every arc of both models fits its budget,
 with the insertion delay taken at whichever end of its range is worse.
-On the views of S14 the least margin was 48.8 ps at SS, on the input hold
-of ``scan_in[5]``, and 14.1 ps at FF, on the input hold of
-``cfg_wdata[25]``. Paths from the register
+On the views of S15 the least margin was 36.2 ps at SS and 11.1 ps at FF,
+both on the output hold of ``m_axis_detection_tready``. Paths from the register
 clock to the core clock, and back, are bounded to one core period (941 ps,
 10 ns in shift) with no hold check.
 
@@ -237,7 +238,7 @@ stitched by location. Every flop but the reset synchronizers is a scan flop
 ``scan_en`` is high.
 
 ==========  =====================  ===============================  ===================
-Chain       Scan flops (R87)       Clocks                           Ends on
+Chain       Scan flops (R94)       Clocks                           Ends on
 ==========  =====================  ===============================  ===================
 0, 5, 6     2,667 each             core_clk                         core_clk
 1 to 4      2,667 each             core_clk, then a lockup latch,   cfg_clk
@@ -245,7 +246,7 @@ Chain       Scan flops (R87)       Clocks                           Ends on
 7           2,663                  core_clk                         core_clk
 ==========  =====================  ===============================  ===================
 
-The final netlist of R87 holds 21,332 scan flops (21,996 in R26 to R35)
+The final netlist of R94 holds 21,332 scan flops (21,996 in R26 to R35)
 and four lockup latches. Each
 lockup latch is a DLLx1 on ``core_clk`` between the last ``core_clk`` flop
 and the first ``cfg_clk`` flop of its chain. The scan flop has only an
@@ -255,9 +256,9 @@ chain's sense from the netlist.
 
 To shift, you hold ``scan_en`` high and both resets released, and run both
 clocks as the shift clock, at 10 ns. The shift mode was signed off at that
-period with 3 ns budgets on every port, and had +4,766 ps of setup slack
-at SS (S14). The shift simulation ran ``cfg_clk`` 2 ns behind ``core_clk``
-and passed bit for bit through all eight chains of the final netlist of S14.
+period with 3 ns budgets on every port, and had +4,737 ps of setup slack
+at SS (S15). The shift simulation ran ``cfg_clk`` 2 ns behind ``core_clk``
+and passed bit for bit through all eight chains of the final netlist of S15.
 
 ``scan_en`` reaches every scan enable, clock gates included, through a
 buffer tree. The layout bounded that tree to settle within one core period
@@ -278,7 +279,7 @@ therefore rest on the typical models and are estimates:
 * Every path into or out of a memory at SS and FF, in sign-off and in the
   Liberty models of the block, hold into the memories at FF among them.
 * The power at the workload, of which 38.6 mW is the memories' Liberty
-  power (S14's power table).
+  power (S15's power table).
 * The static drop near the memories, where it is worst.
 
 The memories were taken as black boxes from their LEF in DRC and LVS.

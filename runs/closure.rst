@@ -494,10 +494,10 @@ Done at the finish stage (R91), the routes stayed R87's. Both read 3.02%
 on VDD at ``u_ifft.u_delay64`` and 1.88% in the logic, against 2.99% and
 1.52%, and 2.34% on VSS against 2.50%, and neither change was taken.
 Added cuts let the current take other ways, so they can raise the drop at
-one spot while they lower it elsewhere, but a rise of the logic's worst
-VDD drop from 1.52% to 1.88% is more than that explains, and R88 moved the
-two rails the other way round. The power-grid solver's reading of such
-changes is therefore in doubt, and R87's 2.99% on VDD has no real margin.
+one spot while they lower it elsewhere. Sign-off's drop check, run on
+scratch copies of the limits (see below), moved the same way: R88 read
+3.09% on VDD and 3.05% on VSS, R91 3.29% and 2.52%, against R87's 3.24%
+and 2.75%.
 
 R87's last track. The nets on its edge include the read data of
 ``u_roots`` and ``u_profile`` (``_0016_``, ``_0055_``, ``_0592_``,
@@ -510,6 +510,40 @@ left out of the region (R92: 8,240 tracks at the first route and 33 at the
 last, in the logic below the band and along ``u_roots``), and a full
 global route after the repair in place of the incremental one (R93: 5).
 R87 stays as committed, and the 1 track is listed.
+
+The drop in sign-off's terms, R94
+---------------------------------
+
+The project's own drop check read 2.99% on VDD for R87 (S14), inside the
+3% by 0.01 points. Sign-off's drop check was then run on R87's database,
+on a scratch copy of the limits with 0.001 mW a memory (as for R26 to R35
+above), with its own output folder, outside the project. It read 3.24% on
+VDD at ``u_ifft.u_delay64`` and 2.75% on VSS at ``u_ifft.u_delay256``, so
+R87 misses the specification's 3% on VDD by sign-off's solver, which reads
+8 to 11% more than the project's check on R35, R87 and R94. The
+extra V8 cuts of R88 and R91 did not help there either (above).
+
+R94 is R87 with the rails' stacks at eight cuts a row from M2 to M9 again,
+as up to R69: the stacks carry the M8 mesh's current and the memories'
+lines' current to M9, since the mesh's own vias are taken out over them.
+
+=====  ====================================  ===============  ===============  ========
+Run    Rails' stacks                         VDD, sign-off    VSS, sign-off    Overflow
+                                             (scratch), own   (scratch), own
+=====  ====================================  ===============  ===============  ========
+R87    three cuts                            3.24%, 2.99%     2.75%, 2.50%     1
+R94    eight cuts                            2.38%, 2.15%     2.52%, 2.34%     85
+=====  ====================================  ===============  ===============  ========
+
+The global route of R94 overflowed by 22,418 tracks at first and by 85
+after the router's rounds, none short of physical tracks, against 3,220
+and 1 in R87: the stacks' pads close M3 and M5 over their width at every
+rail and take M4 and M6 tracks, as R62 showed, and 66 of the 85 tracks,
+82 of them horizontal, lie on gcell edges at the stacks' columns. The detailed router went
+from 5,958 markers in its first pass to none in its sixth, and the flow
+ended at +26.4 ps setup and +10.2 ps hold. The drop is a target of the
+specification and the overflow a rule of the flow, so R94 takes the
+eight cuts and lists the overflow; S15 judges it.
 
 Not checked here
 ----------------

@@ -101,6 +101,7 @@ R90    (none)    final                +19.9       0         +10.0     4     0   
 R91    (none)    final                +33.5       0         +10.0     1     0         106 k  --          R90 with the cuts widened at the finish stage; drop 3.02%
 R92    (none)    global route         +19.5       0         +10.0     33    not run   107 k  --          R87, root and profile read selects left free
 R93    (none)    global route         +32.2       0         +5.6      5     not run   107 k  --          R87 and a full global route after the repair
+R94    6d57a47   GDS                  +20.4       0         +10.0     85    0         105 k  16,522      R87, rail stacks of eight cuts; S15
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed, R28 to R32 and R34 on settings
@@ -108,14 +109,14 @@ that were tried on top of commits da4c157 and ccaa70c and not committed, and R42
 on settings tried on top of d001c99, R41's code, from the floorplan on with R41's
 netlist, as were R75 to R79 on top of 3eefe37, R81 and R82 on top of c660ca4, R83 to R86 on top of
 c660ca4 and R88 to R93 on top of 716df01; their changes are listed in the closure
-record, and those of R48, R62 and R70 were committed for R74, and R80 is c660ca4; R87 is commit 716df01, whose changes R83 to R86 tried one by one. The records below explain
+record, and those of R48, R62 and R70 were committed for R74, and R80 is c660ca4; R87 is commit 716df01, whose changes R83 to R86 tried one by one, and R94 is commit 6d57a47. The records below explain
 the runs that decided something.
 
 * `First full synthesis <first_synthesis.rst>`_ (R5)
 * `Trial placement <trial_placement.rst>`_ (R7 to R12)
 * `Clock tree and global route <clock_tree.rst>`_ (R13)
 * `Routing <routing.rst>`_ (R14 to R26)
-* `Closure <closure.rst>`_ (R27 to R93: static drop, overflow, stage slack, fanout, leakage recovery, piles)
+* `Closure <closure.rst>`_ (R27 to R94: static drop, overflow, stage slack, fanout, leakage recovery, piles)
 * `Sign-off <signoff.rst>`_ (S1 to S11, on R21, R22, R24, R26, R27, R33, R35, R38 and R41)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
@@ -202,3 +203,7 @@ failed as the listed miss, in 21 minutes::
 CI-16 is ``make ci`` on a clean clone of commit 8896ba5, the records of
 R90 to R93 on R87's code: the same nineteen steps passed and the floorplan
 gate failed as the listed miss, in 22 minutes.
+
+CI-17 is ``make ci`` on a clean clone of commit 6d57a47, the code of R94,
+run beside S15: the same nineteen steps passed and the floorplan gate
+failed as the listed miss, in 23 minutes.

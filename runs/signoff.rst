@@ -1,12 +1,13 @@
 Sign-off
 ========
 
-Fourteen sign-off runs judged the routed layouts. Each is ``signoff run
+Fifteen sign-off runs judged the routed layouts. Each is ``signoff run
 signoff/guava_prach.toml`` with four jobs, from the project's root, some
-with ``--only``. S4 to S14 are whole runs (S10 stopped); S6 to S8 and S10 to
-S14 ran under ``make signoff`` on a clean clone of their commit, which
-rebuilt the layout from the RTL first. The README's figures are S14's, on
-R87.
+with ``--only``. S4 to S15 are whole runs (S10 stopped); S6 to S8 and S10 to
+S15 ran under ``make signoff`` on a clean clone of their commit, which
+rebuilt the layout from the RTL first. The README's figures are S15's, on
+R94. Runs of the power and drop checks alone on scratch copies of the
+limits are not counted here; the closure record gives them.
 
 =====  ======  ==================================================  =================================================
 Run    Layout  Checks                                              Result
@@ -25,6 +26,7 @@ S11    R41     all, with ``--record``                              SIGNOFF OPEN,
 S12    R74     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool); view check failed, 46 minutes
 S13    R80     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 69 minutes
 S14    R87     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 55 minutes
+S15    R94     all, with ``--record``                              SIGNOFF OPEN, power and ir open (tool), 62 minutes
 =====  ======  ==================================================  =================================================
 
 S1: shift mode and port buffers
@@ -675,3 +677,60 @@ at SS gained 13.8 ps and hold at FF 3.9 ps, the clock skew fell from 49.0
 to 29.5 ps, and the least margin of the hand-off views rose from 2.7 to
 14.1 ps at FF. No release run was made on R87, for the reason given under
 S11.
+
+S15
+---
+
+S15 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+6d57a47, the code of R94: R87 with the rails' supply stacks at eight cuts
+a row again, since sign-off's drop check, run on a scratch copy of the
+limits, read 3.24% on VDD on R87 (see the closure record, The drop in
+sign-off's terms). Its final DEF equals the trial R94's byte for byte. It
+ran in 62 minutes, while CI-17 ran beside it. It passed the same 25 checks
+as S14, and power and ir stopped on the same line (signoff 1.6d). The rtl
+check notes that 2,112 of its 65,410 compare points rest on 20,000 random
+cycles and the rest are proved; the DRC deck ran on 98 of the die's 486
+windows and put 159,716 markers in the 22 rules that stock blocks break
+too (70,499 in S14, with three cuts in the rails' stacks), and none in
+any other rule. The project's own checks in the same run all passed:
+utilization (58.34%, 58.73% with taps), SLVT share (5.4%), register fanout
+(at most 24), the stage-slack window (58 judged groups, 26.5 to 210.1 ps),
+the stage-slack check failing on its narrowed window (39 of 58 outside 0
+to 100 ps), the clock report at three corners, the view check (least
+margin 36.2 ps at SS and 11.1 ps at FF, both on the output hold of
+``m_axis_detection_tready``), the scan shift through all eight chains (and
+its cut chain failing alone), and the own drop check::
+
+   pass  VDD: worst static drop 15.0 mV, 2.15% of 0.70 V (at most 3.0%), at u_ifft.u_delay256.u_ram (209.8300, 151.8240)
+   pass  VSS: worst static drop 16.4 mV, 2.34% of 0.70 V (at most 3.0%), at u_ifft.u_delay64.u_ram (236.5500, 154.3680)
+
+=============================  ===================================  =========
+Figure (S15, R94)              Value                                Limit
+=============================  ===================================  =========
+Setup slack, SS, functional    +30.5 ps (TT +171.1, FF +227.9)      >= 0
+Hold slack                     +9.3 ps at FF (TT +16.7, SS +29.0)   >= 0
+Setup slack, SS, shift         +4,737 ps                            >= 0
+Clock arrival, core_clk        316.4 ps at SS (TT 234.4, FF 187.4)
+Clock skew (sign-off's)        28.1 ps; port skew 10.9 ps
+Clock slew at TT               49.8 ps                              <= 60 ps
+Power at the workload          56.6 mW (memories 38.56 mW),
+                               from the instance table
+Static drop (own check)        2.15% (VDD), 2.34% (VSS)             <= 3%
+Static drop (sign-off's,       2.38% (VDD), 2.52% (VSS), on R94     <= 3%
+scratch limits)
+Global route overflow          85 tracks (R87: 1)                   0
+Router markers                 0                                    0
+DRC markers beyond stock       0 (159,716 in stock rules)           0
+Synthesized, placed cells      89,886; 104,921
+Utilization                    58.73%
+Coverage                       99.8% lines, 98.7% branches          90%
+Mutants                        93.3%, 90.0% in control              85%, 70%
+=============================  ===================================  =========
+
+The memories' powers in the instance table are S14's to within 0.001 mW
+(``u_roots`` 3.002 mW); the four residual banks again draw up to 0.17%
+less than the 3 mW that the specification assumes. The logic took
+18.0 mW and its leakage 0.134 mW; leakage in all was 1.42 mW. Against S14,
+setup at SS lost 15.8 ps and hold at FF 0.4 ps, and the worst hold at FF
+is now the input ``cfg_wdata[3]`` into the register bridge. No release run
+was made on R94, for the reason given under S11.
