@@ -179,7 +179,10 @@ Run                 Content                                                     
                     THRESHOLD_NEIGHBOR 8.0 and PASS_LIMIT 2. A second occasion on the same
                     tones sets REBUILD_GAIN 0xFFFF, POWER_SHIFT 12 and THRESHOLD_OWN 0xFFFF,
                     which saturates the captured amplitudes, the rebuilt tones and the own
-                    threshold, and sends the empty record.
+                    threshold, and sends the empty record. The run then goes on, on the
+                    same power-up, with the two occasions of ``time_domain`` and all of
+                    their checks, so that sign-off's twelve runs carry the time-domain
+                    mirror preambles onto both netlists.
 ``no_neighbors``    The refused accesses of the register map (unlisted address, writes to     Empty record; unused slots are
                     read-only registers and windows, CARRIER 12, PASS_LIMIT 0 and 5, bad      not waited for; register map
                     commits, a read of ROOT_COMMIT) and the unused bits of registers. Then
@@ -329,7 +332,7 @@ Run                 Result  Cycles       Seconds
 ``core_reset``      pass    130,645      1.0
 ``cfg_reset``       pass    63,184       0.6
 ``backpressure``    pass    48,200       0.3
-``saturation``      pass    112,472      1.4
+``saturation``      pass    218,220      2.7
 ``no_neighbors``    pass    57,369       0.7
 ``start_wait``      pass    84,149       0.9
 ``time_domain``     pass    106,237      1.3
@@ -339,12 +342,26 @@ The ``workload`` run measured 65,620 cycles from the first tone taken to the
 last record taken, against the limit of 70,000. In the ``passes`` run the
 extra capture and cancel pass added 6,202 cycles. In the ``reload`` run the
 second occasion took 76,125 cycles, of which about 12,500 were spent
-waiting for the own slot. The first twelve runs took 12.8 s together.
-Sign-off's bench takes at most twelve runs, so ``time_domain`` is not in
-its list in ``design.json``, and its figures come from a Verilator build
-with the same options outside sign-off. All thirteen runs also pass in the
-four-state simulator (``make bench``, which CI runs), and the four-state
-check passes (``make xcheck``).
+waiting for the own slot. Sign-off's bench takes at most twelve runs, so
+``time_domain`` is not in its list in ``design.json``; its two occasions
+run a second time at the end of the ``saturation`` run, after that run's
+own two occasions and a check that none of their records is left, on the
+same power-up: each occasion programs its own settings and root slots, and
+every record and read-back of both cases is compared. The ``saturation``
+run thus takes 218,220 cycles, 112,000 of its own and 106,000 of the
+time-domain occasions, and sign-off simulates the time-domain mirror
+preambles on the RTL and on both netlists. ``time_domain`` stays a run of
+its own in ``make bench``. The table's figures come from a Verilator build
+with the same options outside sign-off, the time of the joined
+``saturation`` run estimated as the sum of its two parts. All thirteen runs
+also pass in the four-state simulator (``make bench``, which CI runs), and
+the four-state check passes (``make xcheck``).
+
+The joined run catches a wrong time-domain record: with the lowest bit of
+the first expected record of the time-domain case's first occasion
+inverted in a copy of the case files, the ``saturation`` run stops with
+``time_domain: occasion 0 record 0: got 81c00000001302e3 ... expected
+81c00000001302e2`` and prints ``BENCH FAIL 1 errors``.
 
 A wrong expected value is caught: with one bit of the third expected record
 of ``workload`` inverted in a copy of the case files, the run stops with

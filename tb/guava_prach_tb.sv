@@ -1225,11 +1225,23 @@ module guava_prach_tb;
     run_occasion(0);
   endtask
 
+  // The saturation occasions, then the time-domain occasions on the same power-up, so that
+  // the mirror preambles built from the time-domain sequences are also in the twelve runs
+  // that sign-off simulates on the RTL and both netlists. Each case keeps every check of
+  // its own run; the time-domain occasions load their own settings and root slots.
   task automatic run_saturation();
     load_case("saturation");
-    watchdog_cycles = 200000;
+    watchdog_cycles = 400000;
     power_up();
     init_port();
+    for (int k = 0; k < occasions; k++) begin
+      run_occasion(k);
+    end
+    wait_core(200);
+    if (expected_queue.size() != 0) begin
+      fail($sformatf("saturation: %0d expected records never arrived", expected_queue.size()));
+    end
+    load_case("time_domain");
     for (int k = 0; k < occasions; k++) begin
       run_occasion(k);
     end
