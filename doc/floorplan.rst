@@ -47,8 +47,34 @@ The planned outline rested on about 50,000 placed cells. The first full
 synthesis gave 81,372 cells (see `Synthesis by unit`_), so the die grew by
 the same rule. The outline is fixed when the RTL is frozen, by setting
 ``core_rows_sites`` in ``flow/settings.tcl`` to the rows and sites of that
-floorplan. From then on the utilization check below holds the netlist to the
-outline.
+floorplan. From then on the floorplan check holds the layout to the frozen
+outline exactly (616 rows of 4,913 sites, a core of 265.302 × 166.320 µm
+at 2.16 µm from the die's corner, a die of 269.622 × 170.640 µm), and
+holds the netlist to it by a band of starting utilization.
+
+The 56% is a target at the freeze. The RTL was frozen at commit
+``678f1f7``, where cells and macros filled 56.00% of the core, and the
+outline is not resized after it. The starting utilization band is derived
+as follows.
+
+* Below: the RTL changes after the freeze, each with its reason in the
+  README, took 1.9% of the netlist's cell area out, so the figure went
+  from 56.00% to 55.34% (R41 to today). The band reaches 1.0 point below
+  the freeze figure, to 55.0%, which allows these changes and 0.34 point
+  more. A netlist that lost 0.34 point, about 150 µm² of scan-counted
+  cells, is taken for an incomplete one: every unit but the bridge, the
+  ingest, the sequencer, the reset synchronizers and the top's glue has
+  more than that in the synthesis report alone (see `Synthesis by unit`_),
+  and with the cells of ``u_detect`` (264.6 µm² before the scan swap) taken
+  out of a copy of the floorplan, the check reads 54.64% and fails.
+* Above: the band ends at 56.5%, the freeze target's own half point. A
+  larger figure means a netlist that is not the frozen design's, such as
+  one synthesized without the scan-twin rule or for another corner.
+
+A wrong outline fails the check as well: with the top row taken out and
+the die 0.54 µm wider, in a copy of the placed layout, it fails on the
+row count, the rows' span, the core and the die (and on the macros, which
+no longer stand at the north edge).
 
 Macro row
 ---------
@@ -403,9 +429,9 @@ Script                         Rule                                             
 ``check_design.tcl``           No constraint matches nothing, no endpoint is                pass
                                unconstrained, every macro is fixed in the core on the
                                grid without overlap, and every supply pin is connected
-``check_floorplan.tcl``        Aspect 1.6, 56% at the floorplan, macro order and            pass
-                               orientation, channels, halos, pin edges, layers, eight
-                               chains, ``scan_en`` tree
+``check_floorplan.tcl``        Aspect 1.6, the frozen rows, core and die, 55.0% to 56.5%    pass
+                               at the floorplan, macro order and orientation, channels,
+                               halos, pin edges, layers, eight chains, ``scan_en`` tree
 ``utilization.tcl``            Cells and macros fill 56% to 60% of the core                 56.68%
 ``region_density.tcl``         No region under the macro row above 60%                      49.8% worst
 ``slvt_share.tcl``             SLVT at most 25% of cells                                    5.7%

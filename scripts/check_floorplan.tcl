@@ -5,11 +5,43 @@ set block [read_layout]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Check the outline and the utilization
+# Check the outline: the core is the rows and sites frozen with the RTL, and the die adds the
+# pin margin on every side
 set width [microns $block [$die dx]]
 set height [microns $block [$die dy]]
 check [expr {abs($width / $height - $core_aspect) <= 0.05}] \
   [format "die %.2f x %.2f um, aspect %.3f against %.2f" $width $height [expr {$width / $height}] $core_aspect]
+lassign $core_rows_sites frozen_rows frozen_sites
+set rows [$block getRows]
+set site_dbu [[[lindex $rows 0] getSite] getWidth]
+set row_dbu [[[lindex $rows 0] getSite] getHeight]
+# Rows are cut at the macros: count the row heights, and take the rows' bounding box
+set heights [dict create]
+set rows_box [list 1e15 1e15 -1e15 -1e15]
+foreach row $rows {
+  set box [$row getBBox]
+  dict set heights [$box yMin] 1
+  lassign $rows_box x0 y0 x1 y1
+  set rows_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+check [expr {[dict size $heights] == $frozen_rows}] \
+  "[dict size $heights] rows of sites, against the frozen $frozen_rows"
+set margin [expr {round($core_margin * [$block getDefUnits])}]
+set core_x [expr {$frozen_sites * $site_dbu}]
+set core_y [expr {$frozen_rows * $row_dbu}]
+lassign $rows_box x0 y0 x1 y1
+check [expr {$x0 == $margin && $y0 == $margin && $x1 - $x0 == $core_x && $y1 - $y0 == $core_y}] \
+  [format "rows span %.3f x %.3f um at (%.2f, %.2f), against the frozen %.3f x %.3f um" \
+     [microns $block [expr {$x1 - $x0}]] [microns $block [expr {$y1 - $y0}]] [microns $block $x0] [microns $block $y0] \
+     [microns $block $core_x] [microns $block $core_y]]
+check [expr {[$core xMin] == $margin && [$core yMin] == $margin && [$core dx] == $core_x && [$core dy] == $core_y}] \
+  [format "core %.3f x %.3f um at (%.2f, %.2f), against the frozen %.3f x %.3f um at (%.2f, %.2f)" \
+     [microns $block [$core dx]] [microns $block [$core dy]] [microns $block [$core xMin]] [microns $block [$core yMin]] \
+     [microns $block $core_x] [microns $block $core_y] $core_margin $core_margin]
+check [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == $core_x + 2 * $margin && [$die dy] == $core_y + 2 * $margin}] \
+  [format "die %.3f x %.3f um, against the frozen %.3f x %.3f um" $width $height \
+     [microns $block [expr {$core_x + 2 * $margin}]] [microns $block [expr {$core_y + 2 * $margin}]]]
 set areas [layout_areas $block]
 set placed [expr {([dict get $areas cells] + [dict get $areas macros]) / [dict get $areas core]}]
 puts [format "check floorplan: cells and macros fill %.2f%% of the core after placement" [expr {100 * $placed}]]
@@ -44,9 +76,18 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+# The outline was sized to the core utilization at the RTL freeze. Later RTL changes move the
+# figure inside a band that the floorplan document derives, outside which the netlist is
+# wrong or incomplete.
+# (floorplan document, section Outline: 1.0 point below the freeze figure, 0.5 above it).
+set start_utilization_band {0.550 0.565}
 set utilization [expr {$start / [dict get $areas core]}]
-check [expr {abs($utilization - $core_utilization) <= 0.005}] \
-  [format "cells and macros fill %.2f%% of the core at the floorplan, against %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+lassign $start_utilization_band band_low band_high
+puts [format "check floorplan: cells and macros fill %.2f%% of the frozen core at the floorplan today, %.2f%% at the freeze" \
+  [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+check [expr {$utilization >= $band_low && $utilization <= $band_high}] \
+  [format "cells and macros fill %.2f%% of the core at the floorplan, within %.1f%% to %.1f%%" \
+     [expr {100 * $utilization}] [expr {100 * $band_low}] [expr {100 * $band_high}]]
 
 # Check the macros' order, orientation and channels along the north edge
 set previous ""
