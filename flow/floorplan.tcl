@@ -171,6 +171,61 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_co
 file delete $out/failed_vias.txt
 pdngen -failed_via_report $out/failed_vias.txt
 
+# Widen the M5 pads of the stacks whose width is an even multiple of M5's minimum width
+# M5 may not be 48, 96, ... 480 nm wide along the rows (rule M5.W.3). A stack into a memory pin
+# with five cuts in V4 has an M5 pad of 336 nm, and the grid builder's fill over it is as wide
+# (second DRC draw on R94: 16 markers at u_ifft.u_delay256). Such a pad gets a fill 24 nm wider,
+# an odd multiple.
+set m5 [[$db getTech] findLayer M5]
+set m5_step [expr {round(0.024 * $dbu)}]
+set widened 0
+foreach net_name {VDD VSS} {
+  set spots [dict create]
+  set fills [dict create]
+  set net_swire [lindex [[$block findNet $net_name] getSWires] 0]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        set via [$box getBlockVia]
+        set via_boxes [expr {$via ne "NULL" && $via ne "" ? [$via getBoxes] : [[$box getTechVia] getBoxes]}]
+        foreach via_box $via_boxes {
+          if {[$via_box getTechLayer] eq $m5} {
+            dict lappend spots "$x $y" [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m5 && [$box getWireShapeType] eq "DRCFILL"} {
+        set key "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+        dict lappend fills $key $box
+        dict lappend spots $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict for {key shapes} $spots {
+    lassign [lindex $shapes 0] x0 y0 x1 y1
+    foreach shape $shapes {
+      lassign $shape a0 b0 a1 b1
+      set x0 [expr {min($x0, $a0)}]
+      set y0 [expr {min($y0, $b0)}]
+      set x1 [expr {max($x1, $a1)}]
+      set y1 [expr {max($y1, $b1)}]
+    }
+    set width [expr {$x1 - $x0}]
+    if {$width % (2 * $m5_step) != 0 || $width > 20 * $m5_step} {
+      continue
+    }
+    if {[dict exists $fills $key]} {
+      foreach box [dict get $fills $key] {
+        odb::dbSBox_destroy $box
+      }
+    }
+    odb::dbSBox_create $net_swire $m5 [expr {$x0 - $m5_step / 2}] $y0 [expr {$x1 + $m5_step / 2}] $y1 DRCFILL
+    incr widened
+  }
+}
+puts "floorplan: $widened M5 stack pads widened to an odd multiple of the minimum width"
+
 # Take out the mesh's own vias to M9
 # The stacks of the rails under each strap already join it to M9, and the mesh's vias on the
 # same spots doubled their V8 cuts (R19). The grid builder drops straps without vias as
@@ -226,9 +281,16 @@ foreach net_name {VDD VSS} {
 # supply pins, where it covers the pin's stack to M9, and steps to a rail of its net at the
 # macro edge, so that it crosses the channel beside the other net's rail stacks and ends on the
 # next strap of its net there. The lines alternate between the nets, and a line is shortened or
-# left out wherever it would come closer than 0.05 um to the other net.
+# left out wherever it would come closer than 0.05 um to the other net. Near an edge of 80 to
+# 120 nm, M8 needs 0.08 um (rule M8.S.5): a line's step overlaps the macro by 0.1 um, which
+# leaves such edges at the macro's sides, and a step beside u_residual0 stood 70 nm from the
+# other net's pin stack there in R94. A line keeps 0.08 um to the other net within 0.08 um of
+# those joints, and to any pad of the other net with a side of 80 to 120 nm.
 set line_half [expr {round($strap_width * $dbu / 2)}]
 set line_clearance [expr {round(0.05 * $dbu)}]
+set pad_clearance [expr {round(0.08 * $dbu)}]
+set pad_side_min [expr {round(0.08 * $dbu)}]
+set pad_side_max [expr {round(0.12 * $dbu)}]
 set line_step [expr {round(0.1 * $dbu)}]
 set line_snap [expr {round(0.04 * $dbu)}]
 set line_step_max [expr {round(0.32 * $dbu)}]
@@ -410,31 +472,46 @@ dict for {name inst} $macros {
       # Keep clear of the other net
       foreach shape $m8_shapes($other) {
         lassign $shape a0 b0 a1 b1
-        if {$a1 <= $x0 - $line_clearance || $a0 >= $x1 + $line_clearance} {
+        set clearance $line_clearance
+        foreach side [list [expr {$a1 - $a0}] [expr {$b1 - $b0}]] {
+          if {$side >= $pad_side_min && $side < $pad_side_max} {
+            set clearance $pad_clearance
+          }
+        }
+        if {($a1 > $left - $pad_clearance && $a0 < $left + $line_step + $pad_clearance) \
+            || ($a1 > $right - $line_step - $pad_clearance && $a0 < $right + $pad_clearance)} {
+          set clearance $pad_clearance
+        }
+        if {$a1 <= $x0 - $clearance || $a0 >= $x1 + $clearance} {
           continue
         }
-        set near_segment [expr {$b1 > $segment - $line_half - $line_clearance \
-          && $b0 < $segment + $line_half + $line_clearance \
-          && $a1 > $left - $line_clearance && $a0 < $right + $line_clearance}]
-        set near_rail [expr {$b1 > $rail - $line_half - $line_clearance && $b0 < $rail + $line_half + $line_clearance}]
+        set near_segment [expr {$b1 > $segment - $line_half - $clearance \
+          && $b0 < $segment + $line_half + $clearance \
+          && $a1 > $left - $clearance && $a0 < $right + $clearance}]
+        set near_rail [expr {$b1 > $rail - $line_half - $clearance && $b0 < $rail + $line_half + $clearance}]
         if {!$near_segment && !$near_rail} {
           continue
         }
-        set centre [expr {($a0 + $a1) / 2}]
-        if {$centre <= $left} {
-          set x0 [expr {max($x0, $a1 + $line_clearance)}]
-        } elseif {$centre >= $right} {
-          set x1 [expr {min($x1, $a0 - $line_clearance)}]
-        } elseif {$near_segment} {
-          set fits 0
-          break
-        } else {
-          if {$a0 < $left + $line_step + $line_clearance} {
-            set x0 [expr {max($x0, $left)}]
+        # Near the part over the macro: a shape beside the macro shortens the line, one over
+        # the macro leaves the pin without a line
+        if {$near_segment} {
+          set centre [expr {($a0 + $a1) / 2}]
+          if {$centre <= $left} {
+            set x0 [expr {max($x0, $a1 + $clearance)}]
+          } elseif {$centre >= $right} {
+            set x1 [expr {min($x1, $a0 - $clearance)}]
+          } else {
+            set fits 0
+            break
           }
-          if {$a1 > $right - $line_step - $line_clearance} {
-            set x1 [expr {min($x1, $right)}]
-          }
+        }
+        # Near the rail of the steps: a step that reaches the shape is shortened to end short of
+        # it, or left out where the shape stands within a step's length of the macro
+        if {$near_rail && $x0 < $left && $a0 < $left + $line_step + $clearance && $a1 > $x0 - $clearance} {
+          set x0 [expr {$a1 + $clearance <= $left ? max($x0, $a1 + $clearance) : max($x0, $left)}]
+        }
+        if {$near_rail && $x1 > $right && $a1 > $right - $line_step - $clearance && $a0 < $x1 + $clearance} {
+          set x1 [expr {$a0 - $clearance >= $right ? min($x1, $a0 - $clearance) : min($x1, $right)}]
         }
       }
 
@@ -462,16 +539,16 @@ dict for {name inst} $macros {
     }
     lassign $chosen rail x0 x1
 
-    # Take in the net's own pads that the line ends would cut, which would leave short steps
+    # Take in the net's own pads that the ends of the steps would cut, which would leave short steps
     foreach shape $m8_shapes($net_name) {
       lassign $shape a0 b0 a1 b1
       if {$b1 - $b0 > $line_half || $b1 <= $rail - $line_half || $b0 >= $rail + $line_half} {
         continue
       }
-      if {$a0 < $x0 && $a1 > $x0 - $line_snap} {
+      if {$x0 < $left && $a0 < $x0 && $a1 > $x0 - $line_snap} {
         set x0 [expr {min($x0, $a0)}]
       }
-      if {$a1 > $x1 && $a0 < $x1 + $line_snap} {
+      if {$x1 > $right && $a1 > $x1 && $a0 < $x1 + $line_snap} {
         set x1 [expr {max($x1, $a1)}]
       }
     }
