@@ -41,7 +41,8 @@ ci:
 
 .PHONY: ci
 
-# Rebuild the design to GDS and its views, run the project's own checks, then sign-off
+# Rebuild the design to GDS and its views, run the project's own checks, then sign-off, and
+# report the memory power, the drop and the feed-point currents from sign-off's run
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
@@ -52,7 +53,7 @@ signoff:
 	$(MAKE) --no-print-directory flow-stage-slack-test check-views || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken || status=1; \
 	$(SIGNOFF) run signoff/$(FLOW_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory flow-static-drop || status=1; \
+	$(MAKE) --no-print-directory supply-report || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -255,16 +255,15 @@ flow-stage-slack-test: $(FLOW_HANDOFF_SPEF)
 
 .PHONY: flow-stage-slack-test
 
-# Static drop on both rails, with the instance powers of a sign-off run's power check
-# The sign-off drop check stops on memory powers of 0 mW, so this check stands in for it.
-FLOW_POWER_RUN ?= $(or $(BUILD),build)/signoff/$(FLOW_TOP)
+# Memory power, static drop at the memories and in the logic, and the current at each feed
+# point, read from a sign-off run's power and ir checks
+SIGNOFF_RUN ?= $(or $(BUILD),build)/signoff/$(FLOW_TOP)
 
-flow-static-drop: $(FLOW_FINAL_DEF)
-	@rm -f $(FLOW_DIR)/final/failed_checks.txt
-	$(call flow_check,static_drop,$(FLOW_FINAL_DEF),FLOW_POWER_TABLE=$(abspath $(FLOW_POWER_RUN))/power/instances.tsv FLOW_REPORT=$(abspath $(FLOW_DIR)/final/static_drop.txt))
-	@if [ -s $(FLOW_DIR)/final/failed_checks.txt ]; then echo "flow: failed static_drop"; exit 1; fi
+supply-report:
+	@$(PYTHON) scripts/supply_report.py --config signoff/$(FLOW_TOP).toml --run $(SIGNOFF_RUN) \
+	  > $(SIGNOFF_RUN)/supply_report.txt; status=$$?; cat $(SIGNOFF_RUN)/supply_report.txt; exit $$status
 
-.PHONY: flow-static-drop
+.PHONY: supply-report
 
 # Pictures of the routed layout and of the global route's overflow for the README
 FLOW_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,\

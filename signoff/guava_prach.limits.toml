@@ -11,14 +11,16 @@ ir_drop_pct = 3.0                  # static drop on each rail
 top_layer = "M7"                   # signals on M1 to M7
 top_supply_layer = "M9"            # supply mesh on M8 and M9
 
-# Memory power for the static drop. The check adds macro_mw to each memory's own Liberty
-# power at the workload, which is already 3.0 mW for a single-port and 5.85 mW for a
-# two-port memory, at or above the specification's assumed 3 mW and 2 mW, so nothing is added.
+# Memory power for the static drop and the power figure. The check adds macro_mw to each
+# memory's own Liberty power at the workload and takes no value of zero. That Liberty power
+# is 2.99 to 3.01 mW for a single-port and 5.85 mW for a two-port memory on the routed
+# layout, so 0.02 mW brings every single-port memory to at least the specification's
+# assumed 3 mW, and every two-port memory is already above its assumed 2 mW.
 [power]
-macro_mw.fakeram_256x128 = 0.0     # single-port, assumed 3 mW
-macro_mw.fakeram_256x64 = 0.0      # single-port, assumed 3 mW
-macro_mw.fakeregfile_128x64 = 0.0  # two-port, assumed 2 mW
-macro_mw.fakeregfile_64x64 = 0.0   # two-port, assumed 2 mW
+macro_mw.fakeram_256x128 = 0.02    # single-port, assumed 3 mW
+macro_mw.fakeram_256x64 = 0.02     # single-port, assumed 3 mW
+macro_mw.fakeregfile_128x64 = 0.02 # two-port, assumed 2 mW
+macro_mw.fakeregfile_64x64 = 0.02  # two-port, assumed 2 mW
 
 # Clocks. [hold, setup] uncertainty in ns.
 [[timing.clock]]
