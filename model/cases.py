@@ -440,7 +440,11 @@ def case_no_neighbors():
     detections = own_many(24, 6, name="own preambles only")
     detections.settings = default_settings(neighbor_enable=0)
     quiet = Occasion("noise only", [], default_settings(neighbor_enable=0), seed=25)
-    return [detections, quiet]
+
+    # no IFFT shift, so that the last butterfly saturates on the strongest bins
+    saturated = own_many(24, 6, name="last IFFT stage saturated")
+    saturated.settings = default_settings(neighbor_enable=0, ifft_shift=0, power_shift=18)
+    return [detections, quiet, saturated]
 
 
 def case_start_wait():

@@ -1273,6 +1273,11 @@ module guava_prach_tb;
     wait_done(1);
     check_reads(1);
     report_occasion(1);
+
+    // run the further occasions of the case
+    for (int k = 2; k < occasions; k++) begin
+      run_occasion(k);
+    end
   endtask
 
   // an occasion waiting for START holds off the next one
