@@ -190,6 +190,9 @@ Run                 Content                                                     
                     and last words of the slot are read back through the ROOTS window. Then
                     an occasion of noise alone, which must send one all-zero record with
                     ``tlast``. Window reads during that occasion must return ``cfg_err``.
+                    A third occasion repeats the own preambles with IFFT_SHIFT 0 and
+                    POWER_SHIFT 18. The strongest bins saturate in the last butterfly,
+                    and their profile read-backs must give 32768.
 ``start_wait``      An occasion's packets are in without START. The next occasion's tones     Second review's held-occasion
                     are offered and none may be taken for 8,000 cycles. START then runs the   case
                     held occasion bit-exact, and the next one follows.
