@@ -319,6 +319,15 @@ def case_passes():
     settings = default_settings(neighbor_enable=1, pass_limit=3, ifft_shift=0x3FF, power_shift=0,
                                 threshold_neighbor=4 << 8, threshold_own=4 << 8)
     occasions.append(Occasion("six weak preambles, PASS_LIMIT 3", weak, settings, noise=1.5, seed=19))
+
+    # Three neighbor peaks that fall in scan order (the scan runs from the last bin down), the last one
+    # just above the second with bit 10 cleared. A list that ranks by scan order, or drops a bit of its
+    # second entry, keeps the wrong pair.
+    ranked = random.Random(300)
+    falling = [preamble(ROOTS_A[0], delay + ranked.uniform(0.0, 1.0), NEIGHBOR * level, ranked)
+               for level, delay in ((0.7, 100.0), (0.8, 350.0), (1.0, 600.0))]
+    settings = default_settings(neighbor_enable=1, pass_limit=1)
+    occasions.append(Occasion("three falling peaks, PASS_LIMIT 1", falling, settings, seed=300))
     return occasions
 
 
