@@ -425,7 +425,16 @@ def case_cfg_reset():
 
 
 def case_backpressure():
-    return [own_many(22, 12, neighbors=2, name="gaps and backpressure")]
+    # Ten neighbor peaks on one root fill the list at PASS_LIMIT 4, the last one scanned the weakest.
+    # A list entry that takes a weaker peak brings it into the four cancel passes.
+    generator = random.Random(400)
+    peaks = []
+    for index in range(10):
+        delay = 40.0 + 80.0 * index + generator.uniform(0.0, 1.0)
+        peaks.append(preamble(ROOTS_A[0], delay, NEIGHBOR * (0.55 + 0.05 * index), generator))
+    settings = default_settings(neighbor_enable=1, pass_limit=4)
+    full_list = Occasion("full list, PASS_LIMIT 4", peaks, settings, seed=400)
+    return [own_many(22, 12, neighbors=2, name="gaps and backpressure"), full_list]
 
 
 def case_saturation():

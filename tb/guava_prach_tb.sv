@@ -1222,7 +1222,9 @@ module guava_prach_tb;
     init_port();
     tone_gap_percent = 30;
     ready_mode = READY_STRETCH;
-    run_occasion(0);
+    for (int k = 0; k < occasions; k++) begin
+      run_occasion(k);
+    end
   endtask
 
   // The saturation occasions, then the time-domain occasions on the same power-up, so that
