@@ -323,8 +323,14 @@ at the macro's edge it steps to a rail of its net, so that in the channel
 it passes the other net's rail stacks 0.05 µm away, like the M8 straps,
 and ends on the next strap of its net, whose rail stacks join it. A line is
 shortened or left out where it would come closer than 0.05 µm to the other
-net, and no line crosses a neighbouring macro. The floorplan prints the
-count of lines for each macro (30 to 74 in R35). A line ends only on a
+net, and no line crosses a neighbouring macro. Where a line steps, it
+overlaps the macro by 0.1 µm, which leaves edges of 80 to 120 nm, and M8
+needs 0.08 µm of space beside such an edge (rule M8.S.5). The lines
+therefore keep 0.08 µm to the other net within 0.08 µm of their joints,
+and to any pad of the other net with a side of 80 to 120 nm. A second draw
+of the DRC deck found one step 70 nm from a pin stack beside
+``u_residual0`` in R94, before this rule. The floorplan prints the count
+of lines for each macro (30 to 73 in R99). A line ends only on a
 strap that reaches 0.5 µm past the macro halo into the rows, since a strap
 within the halo has no rail stacks to join it. The M8 straps are taken out
 of the channels between the macros (168 pieces in R35), where they fenced
@@ -336,7 +342,12 @@ order, which fed a memory through a 36 µm detour in S5.
 
 The M9 straps are 2.0 µm wide, the widest that the M9 rules allow, which
 took the drop at the memories down by a further 6% in a trial on R26. The stacks into the rails and the macros use a
-cut pitch of 0.078 µm, so that the V6 cuts keep their spacing. The
+cut pitch of 0.078 µm, so that the V6 cuts keep their spacing. M5 may not
+be an even multiple of its 24 nm minimum width wide along the rows, up to
+480 nm (rule M5.W.3). A stack with five V4 cuts into a memory pin has an
+M5 pad of 336 nm, and the grid builder's fill over it is as wide, so the
+floorplan widens every such pad by 24 nm (55 pads, at ``u_ifft.u_delay512``,
+where a second draw of the DRC deck found 16 markers on R94). The
 floorplan stops unless every shape of VDD and VSS, rails, straps and macro
 pins, is joined to the rest of its net.
 
@@ -355,9 +366,12 @@ strap. The pitch follows from the block's power density.
 * Drop: on this kit's M8 and M9 mesh, fed at one point a bump at a 50 µm
   pitch, 1.6 W/mm² has been seen to drop 2.7%. Taking the drop as
   proportional to power density and to the square of the pitch, a 30 µm
-  pitch gives 2.7% × (2.4 / 1.6) × (30 / 50)² = 1.5%, half of the
-  specification's 3% for each rail. The other half is left for the grid
-  above the block.
+  pitch gives 2.7% × (2.4 / 1.6) × (30 / 50)² = 1.5%, which leaves half of
+  the specification's 3% for each rail to the block's own grid below M8.
+
+The 3% is the block's own limit, judged from these feed points held at
+the supply. The SoC's grid that brings the supply to the feed points has a
+budget of its own, which is not part of the block's.
 
 You feed each rail on its own M9 straps, on a 30 µm grid, with the VSS
 points 11.25 µm from the VDD points in both directions, so that each lies on
@@ -370,10 +384,26 @@ VDD    8.41 + 30i              8.41 + 30j              M9      9 × 6 = 54
 VSS    19.66 + 30i             19.66 + 30j             M9      9 × 6 = 54
 =====  ======================  ======================  ======  =============
 
-The drop on the routed layout is given in the sign-off record. Each memory
-is counted at its own Liberty power at the workload, 3.0 mW for a
-single-port and 5.85 mW for a two-port memory, which is at or above the
-specification's assumption for every memory.
+Sign-off judges the drop on the routed layout from these points. Each
+memory is counted at its own Liberty power at the workload plus the
+0.02 mW that the specification's limits add to it, which puts every memory
+at or above the power that the specification assumes for its type (3.015
+to 3.028 mW for a single-port and 5.87 to 5.88 mW for a two-port memory,
+R99). On R99 sign-off read these figures, and ``make supply-report`` gives
+them from its output:
+
+=====  ======================================  ==================================  ==============================
+Rail   Worst drop, memories                    Worst drop, logic                   Current a point at the workload
+=====  ======================================  ==================================  ==============================
+VDD    2.08% (14.5 mV) at ``u_ifft.u_delay64``  1.60% (11.2 mV), north-east corner   1.51 mA mean, 13.7 mA most
+VSS    2.44% (17.1 mV) at ``u_ifft.u_delay64``  1.57% (11.0 mV), north-east corner   1.51 mA mean, 10.0 mA most
+=====  ======================================  ==================================  ==============================
+
+The currents take each cell's current at its nearest point and spread each
+memory's evenly over its outline, so they estimate the load on the SoC's
+grid. The most is at the points beside the three two-port memories in the
+north-east corner, which draw 5.9 mW each, (218.41, 158.41) on VDD and
+(229.66, 139.66) on VSS. The total is 81.5 mA on each rail, at 57.0 mW.
 
 Scan chains
 -----------

@@ -545,6 +545,75 @@ ended at +26.4 ps setup and +10.2 ps hold. The drop is a target of the
 specification and the overflow a rule of the flow, so R94 takes the
 eight cuts and lists the overflow; S15 judges it.
 
+Sign-off's drop with the locked memory powers, R94
+--------------------------------------------------
+
+The locked limits now add 0.02 mW to each memory's own power at the
+workload, and sign-off's power and drop checks run with them (own output
+folder, ``--only power,ir``). On R94 they read 56.78 mW, 2.39% on VDD at
+``u_ifft.u_delay256`` and 2.53% on VSS at ``u_ifft.u_delay64``, the
+figures of the scratch runs above to within 0.01 point. Every memory is
+counted at or above the power that the specification assumes for its type
+(the residual banks at 3.015 mW). The project's own drop check is retired
+with this, and its records above stay as history.
+
+Other DRC draws, R95 to R99
+---------------------------
+
+The DRC deck runs on 98 of the die's 486 windows, drawn by its seed. Two
+further draws on R94 (``--only drc``, seeds 2 and 3, each with its own
+output folder) each found a rule that the first draw had not:
+
+==========  =========================================================  ===============================
+Draw        Markers beyond a stock block's                             Where
+==========  =========================================================  ===============================
+seed 2      16 of M5.W.3 (M5 width an even multiple of its minimum)     (189.03 to 189.36, 126.9 to 132.3)
+seed 3      1 of M8.S.5 (80 nm beside an M8 edge of 80 to 120 nm)       (18.78 to 18.84, 149.06 to 149.13)
+==========  =========================================================  ===============================
+
+Both lie in the supply grid. The first is the M5 pad of the stacks into
+the pins of ``u_ifft.u_delay512``: their V4 arrays have five cuts, which
+makes a pad of 336 nm, 14 times the minimum width, and the grid builder's
+fill over it is as wide. It holds for all 55 stacks of that column. The
+second is a memory line of ``u_residual0``: where a line steps from the
+macro into the channel, its two parts overlap by 0.1 µm, which leaves an
+edge of 100 nm, and that edge stood 70 nm from the other net's pin stack,
+which the 0.05 µm clearance of the lines allowed.
+
+The floorplan now widens every M5 pad of an even multiple to the next odd
+one (24 nm more), and keeps the lines 0.08 µm from the other net near
+their steps' joints and from pads with a side of 80 to 120 nm. The runs on
+the way there:
+
+=====  ======================================================  ==========  ========  =====  ========
+Run    Change                                                  Setup, fill DR left   Ovfl   VDD drop
+=====  ======================================================  ==========  ========  =====  ========
+R95    M5 pads widened; lines 0.08 µm from the other net         +18.4       24        137    --
+R96    R95, a shape beside the macro cuts only a step there      +18.4       1 short   137    --
+R97    R96, own pads taken in only where a line steps            +18.4       1 short   137    --
+R98    R97 with a step cut wherever the other net is near it     +18.4       0         137    3.78%
+R99    R98 with 0.05 µm again, 0.08 µm near joints and pads      +18.4       0         137    2.08%
+=====  ======================================================  ==========  ========  =====  ========
+
+R95 left 24 notches of 25 nm on M8, where a line of ``u_residual2`` began
+0.08 µm past a pad beside the macro and 25 nm from the line of the
+abutting ``u_residual1``: a shape beside the macro had pushed the line's
+start although the line had no step on that side. R96 and R97 each left
+one short between a VDD strap under the macro row and a VSS line's step:
+the strap runs the die's width, so its centre lay east of the macro and it
+was taken for a shape of the other side. R98 judges each step against
+every shape near its rail and routed clean, but the 0.08 µm clearance cut
+the steps short of the straps in the channels, where the other net's rail
+stacks stand 0.07 µm from a line, and sign-off's drop rose to 3.78% on VDD
+at ``u_ifft.u_delay128``. R99 keeps 0.08 µm only where the rule needs it:
+73 lines for each large memory (74 before) and 2.08% on VDD and 2.44% on
+VSS at ``u_ifft.u_delay64`` by sign-off. Each of R95 to R99 reached the
+same placement and routes of the signals: setup +18.4 ps and hold +7.4 ps
+after fill in each, by the flow's timing (R94: +26.4 and +10.2 ps, from
+its other grid), and +22.8 ps setup at the global route of R99. The overflow is 137 tracks
+on 132 gcell edges, none short of physical tracks (R94: 85), almost all of
+them horizontal.
+
 Not checked here
 ----------------
 
