@@ -133,7 +133,10 @@ Run                 Content                                                     
                     and the run prints how many cycles it added. A third occasion has six
                     preambles of 4 LSB in noise of 1.5 LSB rms, with IFFT_SHIFT 0x3FF and
                     POWER_SHIFT 0, so that the offset estimate divides powers of a few
-                    hundred and its last bit decides the offset.
+                    hundred and its last bit decides the offset. A fourth has three
+                    neighbor peaks that fall in scan order at PASS_LIMIT 1, the middle one
+                    with bit 10 of its power set, so that the two-entry list must keep the
+                    first two.
 ``windows``         Own peaks half a bin either side of a window edge, at the quarter edges   DR-4; second review's window
                     (bins 256 and 512), a mirror peak at the wrap from 1023 to 0, a strong    cases
                     peak at a window start with a weaker one three bins below it, and one
@@ -172,7 +175,10 @@ Run                 Content                                                     
                     keeps its registers, and the occasion is bit-exact. The staging
                     registers are used because the occasion does not read them.
 ``backpressure``    30% random gaps on the tone stream, and ``tready`` low for 200 to 3,000   Port flow control
-                    cycles at a time, over an occasion with twelve own records.
+                    cycles at a time, over an occasion with twelve own records. A second
+                    occasion fills the ranked list at PASS_LIMIT 4 with ten peaks on one
+                    neighbor root that rise toward the last bin, so that the last one
+                    scanned is the weakest and must stay out of the four passes.
 ``saturation``      Two preambles of 22,400 LSB on neighbor root 129 and two on its mirror,   Saturation at each narrowing
                     so that 1,756 of the 3,356 tones are clipped and the canceller's
                     subtraction saturates 285 times. IFFT_SHIFT 0x1FF, POWER_SHIFT 20,
@@ -316,28 +322,82 @@ whole block the check finds neither a proof nor a difference for such a
 change. Neither mutant counts as proved, and both remain survivors of the
 check. The reading above is the only argument that they are equivalent.
 
+Other draws
+~~~~~~~~~~~
+
+Sign-off's mutants are one draw of its seed. Two further draws (``--seed
+2`` and ``--seed 3``), run on the testbench before the tests below, left
+14 survivors. Each was applied by hand to a copy of the RTL, as its netlist
+change reads, and run through the twelve runs. Three got a better test,
+which fails with the mutation and passes without it:
+
+==============================================================  ========================================================
+Survivor                                                        Test that now catches it
+==============================================================  ========================================================
+Seed 2: the real saturation value of the last butterfly's       Third ``no_neighbors`` occasion without IFFT shift,
+narrowing, bit 0 inverted                                       which saturates that stage: ``read 61af: got 00007fff,
+                                                                expected 00008000``
+Seed 2: bit 10 of a new peak's power stuck at 0 into list       Fourth ``passes`` occasion, three falling peaks at
+entry 1                                                         PASS_LIMIT 1: ``read 0005: got 00000021, expected
+                                                                0000001b``
+Seed 3: ``~valid`` stuck at 1 in an entry's insert test         Second ``backpressure`` occasion, a full list at
+(entries 4 to 7)                                                PASS_LIMIT 4 with the weakest peak scanned last: 73
+                                                                errors for each of the four entries
+==============================================================  ========================================================
+
+The others are left, each with the argument from the RTL that it cannot be
+seen at the ports. None of them was proved.
+
+* Not observable (equivalent at the ports): ``input_position[6]`` inverted
+  in the IFFT's block count, which is read only where both counts agree;
+  the canceller's constant clock gate always enabled, whose registers load
+  only values that change at ``launch``; the profile memory enabled in
+  every cycle, whose read data every user takes only after its own read;
+  bit 0 of the first butterfly's write pointer inverted, which alternates
+  with the reads so that every write lands at the same address;
+  ``u_ifft.u_delay64`` written in every cycle, whose extra words are
+  rewritten before they are read; the sequencer's pass limit term, which
+  the list length already implies; the capture estimator's divisor loaded
+  on every result, since the divide step reads it only after the center
+  group; the rotator's run flag held, which adds root reads and nothing
+  else; the reset value of a bridge synchronizer's first stage, which
+  delays one request by a cycle at most; and the capture multiplier's
+  valid flag set at reset or flush, which repeats a product into a
+  register that is reloaded before use.
+* Of the same kind as the default draw's ``stage2_valid`` survivor: the
+  reset or restart condition of ``u_butterfly9.stage2_valid`` inverted,
+  which changes only the unit clock's enable.
+
+After these tests, on release 1.1 (``--only drc,mutants``, each with its
+own output folder), the seed 3 draw passes, with 27 of 30 caught (90.0%)
+and 19 of 20 in control logic, and the seed 2 draw fails its first bar,
+with 25 of 30 caught (83.3%, against 85%) and 18 of 20 in control logic:
+its five survivors over all modules are among those argued above. The
+mutants of each draw and their verdicts are listed in ``runs/draws``.
+
 Results
 -------
 
-The table gives the last run of every case against the RTL of this
-revision, in the Verilator build that sign-off uses. Cycles are core cycles
-of the whole run, and the time is the run's wall-clock time on one thread.
+The table gives the last run of every case against the RTL of release
+1.1, in the Verilator build that sign-off uses (S16). Cycles are core
+cycles of the whole run, and the time is the run's processor time on one
+thread. The twelve runs took 13.9 s together, under sign-off's 40 s.
 
 ==================  ======  ===========  ========
 Run                 Result  Cycles       Seconds
 ==================  ======  ===========  ========
-``workload``        pass    106,823      0.9
-``passes``          pass    183,882      1.4
-``windows``         pass    143,286      1.0
-``reload``          pass    181,964      2.4
-``errors``          pass    63,457       0.7
-``shadows``         pass    169,017      1.3
-``core_reset``      pass    130,645      1.0
-``cfg_reset``       pass    63,184       0.6
-``backpressure``    pass    48,200       0.3
-``saturation``      pass    218,220      2.7
-``no_neighbors``    pass    57,369       0.7
-``start_wait``      pass    84,149       0.9
+``workload``        pass    106,823      0.80
+``passes``          pass    230,475      1.83
+``windows``         pass    143,286      1.39
+``reload``          pass    181,964      1.51
+``errors``          pass    63,457       0.43
+``shadows``         pass    169,017      1.34
+``core_reset``      pass    130,645      1.05
+``cfg_reset``       pass    63,184       0.46
+``backpressure``    pass    115,389      0.90
+``saturation``      pass    218,220      2.28
+``no_neighbors``    pass    85,238       0.75
+``start_wait``      pass    84,149       1.16
 ``time_domain``     pass    106,237      1.3
 ==================  ======  ===========  ========
 
@@ -354,9 +414,8 @@ every record and read-back of both cases is compared. The ``saturation``
 run thus takes 218,220 cycles, 112,000 of its own and 106,000 of the
 time-domain occasions, and sign-off simulates the time-domain mirror
 preambles on the RTL and on both netlists. ``time_domain`` stays a run of
-its own in ``make bench``. The table's figures come from a Verilator build
-with the same options outside sign-off, the time of the joined
-``saturation`` run estimated as the sum of its two parts. All thirteen runs
+its own in ``make bench``, and its row in the table comes from a Verilator
+build with the same options outside sign-off. All thirteen runs
 also pass in the four-state simulator (``make bench``, which CI runs), and
 the four-state check passes (``make xcheck``).
 
@@ -389,11 +448,13 @@ sequence into each chain.
 0 in a copy of the netlist, and passes only if chain 3 fails and the other
 seven pass. CI runs both on the placed netlist.
 
-===========================  ===========================================  ======
-Netlist                      Result                                       Layout
-===========================  ===========================================  ======
+===========================  ============================================  ======
+Netlist                      Result                                        Layout
+===========================  ============================================  ======
+Final                        8 of 8 chains pass                            R99
+Final, chain 3 cut           chain 3 fails alone                           R99
 Final                        8 of 8 chains pass, 2,816 to 2,820 bits each  R26
-Final                        8 of 8 chains pass                           R24
-Final                        8 of 8 chains pass                           R21
-Final, chain 3 cut           chain 3 fails alone, 2,025 mismatches        R21
-===========================  ===========================================  ======
+Final                        8 of 8 chains pass                            R24
+Final                        8 of 8 chains pass                            R21
+Final, chain 3 cut           chain 3 fails alone, 2,025 mismatches         R21
+===========================  ============================================  ======
