@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any RTL was written.
 Each row gives a failing case that the review worked through, the fix now
 in the specification, and the test or run that shows the fix. A second
-review of the plan added the cases marked R2. The results are those of the
-runs named in the README.
+review of the plan added the cases marked R2. The results are those of
+release 1.1: S16 is ``make signoff`` on its commit, which rebuilt the
+layout R99, and CI-19 is ``make ci`` on the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ runs named in the README.
        one cycle after the enable.
      - Every bench run overwrites residual, profile and delay-line words;
        gate simulation names the own models. Sign-off's gate simulation
-       passed 24 of 24 items on both netlists (S4, S8).
+       passed 24 of 24 items on both netlists (S16).
    * - DR-4
      - Ncs = 13: one preamble peaks near a window edge and also reports
        the next window.
@@ -78,9 +79,9 @@ runs named in the README.
      - Address, write flag and data are captured in register-clock flops,
        and read data and error are loaded into register-clock flops before
        the acknowledge.
-     - Early sign-off run on sdc, constrained and exceptions in both modes;
-       sign-off's timing of the routed layout passed 42 of 42 items in both
-       modes at every corner (S4, S8).
+     - Sign-off's sdc, constrained and exceptions checks in both modes, and
+       its timing of the routed layout, 42 of 42 items in both modes at
+       every corner (S16); the early run on the placed design in CI-19.
    * - DR-9
      - A reset with five records queued under backpressure leaves the FIFO
        clock gate closed, and stale records leave after reset.
@@ -94,30 +95,34 @@ runs named in the README.
      - Medium
      - The estimate is 58,000 at NPEAK = 2; the first synthesis reports
        cells by unit and sets NPEAK.
-     - First synthesis, in the README: 91,294 cells synthesized and 106,593
-       after routing (R24), fill and taps aside.
+     - Synthesis by unit in the floorplan document. The planned size was
+       corrected to about 91,000 cells; 89,886 are synthesized and 107,047
+       placed after routing, fill and taps aside (S16).
    * - DR-11
      - A 900 ps stage has -74 ps of slack once uncertainty, scan setup and
        derates are taken off the 941 ps period.
      - Medium
      - Stage targets are set as slack: about 600 to 780 ps of logic between
        flops, 650 ps or less into a macro.
-     - Stage-slack script at placement and after routing: none below 0,
-       31 of 80 stage groups above 250 ps (R24), a listed miss.
+     - Stage-slack script after routing: all 58 judged groups inside 0 to
+       250 ps, 18.5 to 176.5 ps (S16), and the script fails on a window
+       narrowed to 100 ps (29 of 58 outside).
    * - DR-12
      - The band under the four residual banks would be 78% full.
      - Medium
      - The rotator moves east, and no region is planned above 60% density.
-     - Density-by-region script and the congestion map at placement; the
-       band was then thinned to 35% for global placement, and global route
-       ended 1,092 tracks over its adjusted capacity (R24).
+     - Density-by-region script and the congestion map at placement (CI-19).
+       The band holds the bank select and the canceller's stored-word
+       registers, and the global route ends 137 tracks over its adjusted
+       capacity (R99), against the flow's rule of none, which stays open;
+       detailed routing closes with no marker.
    * - DR-13
      - A synchronous reset on every flop costs about 8,000 cells and 30 ps
        a stage.
      - Medium
      - Only control, valid, counter and pointer flops take the reset.
      - Gate simulation from random starts, which sign-off passed on both
-       netlists (S4, S8); lost-reset mutants.
+       netlists (S16); lost-reset mutants among those that sign-off draws.
    * - R2-1
      - Ncs = 13: a preamble with zero delay peaks at bin 47.6 and makes
        bin 47 the largest of the window before, which then fails the
@@ -194,7 +199,9 @@ through against the requirements in the same way, and none eases a target.
        (reference note on Zadoff-Chu root-pair allocation, equation 10).
      - Search unit test; bench runs ``workload`` and ``time_domain``, whose
        mirror preambles are built from the time-domain sequence of root
-       839 - u and are detected and cancelled bit-exactly (CI's bench step).
+       839 - u and are detected and cancelled bit-exactly. Its occasions also
+       end the ``saturation`` run, so sign-off simulates them on the RTL and
+       both netlists (S16).
    * - The canceller writes a word back three cycles after reading it.
      - The read data and the write data each pass through a register, so
        no path runs from one macro through the subtraction into another.
