@@ -308,7 +308,9 @@ at every rail, so that the cells beneath reach M3 only on M2 out of that
 column, and its pads on M4 and M6 take horizontal tracks. Most of the
 global route's overflow lies at these columns: 66 of R94's 85 tracks, 82
 of them horizontal, none short of physical tracks, against 1 track with
-three cuts (R87). The detailed router closes it. Keeping the mesh's vias and taking
+three cuts (R87). The grid's DRC fixes below moved it to 137 tracks on
+132 gcell edges in the released layout R99, almost all horizontal and none
+short of physical tracks. The detailed router closes it. Keeping the mesh's vias and taking
 out the stacks' V8 cuts instead read 5.18% in the project's drop check
 (R81), and eight V8 cuts with three below read 3.02% on VDD (R91).
 
@@ -389,15 +391,15 @@ memory is counted at its own Liberty power at the workload plus the
 0.02 mW that the specification's limits add to it, which puts every memory
 at or above the power that the specification assumes for its type (3.015
 to 3.028 mW for a single-port and 5.87 to 5.88 mW for a two-port memory,
-R99). On R99 sign-off read these figures, and ``make supply-report`` gives
-them from its output:
+S16). In S16, on the layout R99, sign-off read these figures, and
+``make supply-report`` gives them from its output:
 
-=====  ======================================  ==================================  ==============================
-Rail   Worst drop, memories                    Worst drop, logic                   Current a point at the workload
-=====  ======================================  ==================================  ==============================
-VDD    2.08% (14.5 mV) at ``u_ifft.u_delay64``  1.60% (11.2 mV), north-east corner   1.51 mA mean, 13.7 mA most
-VSS    2.44% (17.1 mV) at ``u_ifft.u_delay64``  1.57% (11.0 mV), north-east corner   1.51 mA mean, 10.0 mA most
-=====  ======================================  ==================================  ==============================
+====  =======================================  ==================================  ===============================
+Rail  Worst drop, memories                     Worst drop, logic                   Current a point at the workload
+====  =======================================  ==================================  ===============================
+VDD   2.08% (14.5 mV) at ``u_ifft.u_delay64``  1.60% (11.2 mV), north-east corner  1.51 mA mean, 13.7 mA most
+VSS   2.44% (17.1 mV) at ``u_ifft.u_delay64``  1.57% (11.0 mV), north-east corner  1.51 mA mean, 10.0 mA most
+====  =======================================  ==================================  ===============================
 
 The currents take each cell's current at its nearest point and spread each
 memory's evenly over its outline, so they estimate the load on the SoC's

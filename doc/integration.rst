@@ -9,9 +9,10 @@ supply, the clocks, resets and scan, and the port budgets that the block
 was closed against. The ports themselves are described in the interface
 specification, section Ports.
 
-Every figure names its run. R94 is the last routed layout, and S15 is the
-full sign-off run on it (see the README for its verdict). The pin spans
-are R26's where so marked; R94 keeps R26's outline and pin rules.
+Every figure names its run. R99 is the released layout of release 1.1, and
+S16 is the full sign-off run on it (see the README for its verdict). The
+pin spans are R26's where so marked; R99 keeps R26's outline and pin
+rules.
 
 Outline
 -------
@@ -99,13 +100,13 @@ currents below, and keep each point at the supply within that budget.
 ==============================  ============================================  ======
 Figure                          Value                                         Run
 ==============================  ============================================  ======
-Power at the workload, TT       57.0 mW, 38.8 mW of it in the memories        R99
-Current on each rail            81.5 mA, 1.51 mA a feed point on average      R99
-Most current at one point       13.7 mA on VDD at (218.41, 158.41), 10.0 mA   R99
+Power at the workload, TT       57.0 mW, 38.8 mW of it in the memories        S16
+Current on each rail            81.5 mA, 1.51 mA a feed point on average      S16
+Most current at one point       13.7 mA on VDD at (218.41, 158.41), 10.0 mA   S16
                                 on VSS at (229.66, 139.66)
-Static drop, VDD                2.08%, 14.5 mV at ``u_ifft.u_delay64``         R99
-Static drop, VSS                2.44%, 17.1 mV at ``u_ifft.u_delay64``         R99
-Static drop in the logic        1.60% on VDD, 1.57% on VSS                    R99
+Static drop, VDD                2.08%, 14.5 mV at ``u_ifft.u_delay64``         S16
+Static drop, VSS                2.44%, 17.1 mV at ``u_ifft.u_delay64``         S16
+Static drop in the logic        1.60% on VDD, 1.57% on VSS                    S16
 ==============================  ============================================  ======
 
 The drop figures are sign-off's, with each memory counted at its own
@@ -135,23 +136,23 @@ cfg_clk   4 ns    120 ps setup,    driven by BUFx2_ASAP7_75t_R
 ========  ======  ===============  ============================  ==============================
 
 The insertion delays below are from the port to every clock pin, memory
-pins and lockup latches included, measured on R94 in S15 with its hand-off
+pins and lockup latches included, measured on R99 in S16 with its hand-off
 parasitics. You balance the SoC's tree to them.
 
 ========  ======  =============  ===========  ========
 Clock     Corner  Earliest (ps)  Latest (ps)  Run
 ========  ======  =============  ===========  ========
-core_clk  SS      280.6          354.7        S15
-core_clk  TT      206.4          262.0        S15
-core_clk  FF      164.0          210.3        S15
-cfg_clk   SS      151.6          177.0        S15
-cfg_clk   TT      107.5          125.7        S15
-cfg_clk   FF      82.4           96.8         S15
+core_clk  SS      295.6          370.7        S16
+core_clk  TT      219.1          276.8        S16
+core_clk  FF      174.9          223.4        S16
+cfg_clk   SS      146.7          173.0        S16
+cfg_clk   TT      104.9          123.8        S16
+cfg_clk   FF      81.0           95.9         S16
 ========  ======  =============  ===========  ========
 
-Sign-off reported a mean clock arrival of 316.4 ps at SS, 234.4 ps at TT
-and 187.4 ps at FF for ``core_clk``, and 168.3, 119.4 and 91.9 ps for
-``cfg_clk``, with a skew of 28.1 ps (S15). The port budgets below are
+Sign-off reported a mean clock arrival of 331.8 ps at SS, 245.9 ps at TT
+and 196.9 ps at FF for ``core_clk``, and 158.7, 113.6 and 88.1 ps for
+``cfg_clk``, with a skew of 28.3 ps (S16). The port budgets below are
 counted from the mean clock arrival inside the block, so a SoC tree that
 is balanced to the mean arrival sees exactly those budgets.
 
@@ -196,8 +197,8 @@ models were written in the functional mode, so they hold these arcs:
 
 The view check confirms that every arc of both models fits its budget,
 with the insertion delay taken at whichever end of its range is worse.
-On the views of S15 the least margin was 36.2 ps at SS and 11.1 ps at FF,
-both on the output hold of ``m_axis_detection_tready``. Paths from the register
+On the views of S16 the least margin was 32.4 ps at SS and 10.2 ps at FF,
+both on the input hold of ``cfg_wdata[12]``. Paths from the register
 clock to the core clock, and back, are bounded to one core period (941 ps,
 10 ns in shift) with no hold check.
 
@@ -236,7 +237,7 @@ stitched by location. Every flop but the reset synchronizers is a scan flop
 ``scan_en`` is high.
 
 ==========  =====================  ===============================  ===================
-Chain       Scan flops (R94)       Clocks                           Ends on
+Chain       Scan flops (R99)       Clocks                           Ends on
 ==========  =====================  ===============================  ===================
 0, 5, 6     2,667 each             core_clk                         core_clk
 1 to 4      2,667 each             core_clk, then a lockup latch,   cfg_clk
@@ -244,7 +245,7 @@ Chain       Scan flops (R94)       Clocks                           Ends on
 7           2,663                  core_clk                         core_clk
 ==========  =====================  ===============================  ===================
 
-The final netlist of R94 holds 21,332 scan flops (21,996 in R26 to R35)
+The final netlist of R99 holds 21,332 scan flops (21,996 in R26 to R35)
 and four lockup latches. Each
 lockup latch is a DLLx1 on ``core_clk`` between the last ``core_clk`` flop
 and the first ``cfg_clk`` flop of its chain. The scan flop has only an
@@ -254,9 +255,9 @@ chain's sense from the netlist.
 
 To shift, you hold ``scan_en`` high and both resets released, and run both
 clocks as the shift clock, at 10 ns. The shift mode was signed off at that
-period with 3 ns budgets on every port, and had +4,737 ps of setup slack
-at SS (S15). The shift simulation ran ``cfg_clk`` 2 ns behind ``core_clk``
-and passed bit for bit through all eight chains of the final netlist of S15.
+period with 3 ns budgets on every port, and had +4,842 ps of setup slack
+at SS (S16). The shift simulation ran ``cfg_clk`` 2 ns behind ``core_clk``
+and passed bit for bit through all eight chains of the final netlist of S16.
 
 ``scan_en`` reaches every scan enable, clock gates included, through a
 buffer tree. The layout bounded that tree to settle within one core period
@@ -276,8 +277,7 @@ therefore rest on the typical models and are estimates:
 
 * Every path into or out of a memory at SS and FF, in sign-off and in the
   Liberty models of the block, hold into the memories at FF among them.
-* The power at the workload, of which 38.6 mW is the memories' Liberty
-  power (S15's power table).
+* The power at the workload, of which 38.8 mW is the memories' (S16).
 * The static drop near the memories, where it is worst.
 
 The memories were taken as black boxes from their LEF in DRC and LVS.

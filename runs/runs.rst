@@ -102,6 +102,11 @@ R91    (none)    final                +33.5       0         +10.0     1     0   
 R92    (none)    global route         +19.5       0         +10.0     33    not run   107 k  --          R87, root and profile read selects left free
 R93    (none)    global route         +32.2       0         +5.6      5     not run   107 k  --          R87 and a full global route after the repair
 R94    6d57a47   GDS                  +20.4       0         +10.0     85    0         105 k  16,522      R87, rail stacks of eight cuts; S15
+R95    (none)    GDS                  --          --        --        137   24        --     --          M5 pads widened, lines 0.08 µm clear
+R96    (none)    GDS                  --          --        --        137   1         --     --          R95, a line cut only where it steps
+R97    (none)    GDS                  --          --        --        137   1         --     --          R96, own pads taken in at steps only
+R98    (none)    GDS                  --          --        --        137   0         --     --          steps cut near the other net; drop 3.78%
+R99    6018721   GDS                  +22.8       0         +10.0     137   0         107 k  16,786      0.08 µm near joints and pads; S16
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed, R28 to R32 and R34 on settings
@@ -207,3 +212,15 @@ gate failed as the listed miss, in 22 minutes.
 CI-17 is ``make ci`` on a clean clone of commit 6d57a47, the code of R94,
 run beside S15: the same nineteen steps passed and the floorplan gate
 failed as the listed miss, in 23 minutes.
+
+CI-18 is ``make ci`` on a clean clone of commit b8123f1, the records of
+S15 on R94's code: the same nineteen steps passed and the floorplan gate
+failed as the listed miss, in 21 minutes.
+
+CI-19 is ``make ci`` on a clean clone of commit a183bc9, the code of
+release 1.1 (R99), run beside S16. Twenty steps passed, the floorplan gate
+with its frozen outline and starting-utilization band among them, and
+nothing was listed, in 24 minutes::
+
+   ci: failed: none
+   20 passed, 0 failed, 0 listed misses

@@ -1,14 +1,15 @@
 name,figure,value
 guava_prach,bench_occasion_cycles,65620
-guava_prach,cell_area_um2,16522
+guava_prach,cell_area_um2,16786.1
 guava_prach,core_area_um2,44125
 guava_prach,die_area_um2,46008.3
 guava_prach,excepted_endpoints,428
 guava_prach,exceptions,8
-guava_prach,hold_slack_ns,0.009276
+guava_prach,hold_slack_ns,0.006768
 guava_prach,max_delays_ns,10.941
 guava_prach,period_ns,0.941
-guava_prach,setup_slack_ns,0.03053
+guava_prach,power_mw,57.0456
+guava_prach,setup_slack_ns,0.028316
 guava_prach,synth_cells,89886
 guava_prach,timed_endpoints,87842
-guava_prach,wire_length_um,689997
+guava_prach,wire_length_um,692959
