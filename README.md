@@ -50,7 +50,9 @@ limits' memory powers of 0 mW. Since then the RTL changes below closed the
 stage-slack window and the fanout target, the floorplan and placement
 work took the global route overflow from 441 tracks to 1 (R87), the supply
 stacks that the drop needs in sign-off's solver brought it back to 85 and
-the grid's DRC fixes to 137, and the limits took 0.02 mW a memory.
+the grid's DRC fixes to 137, the limits took 0.02 mW a memory, and the
+testbench took the time-domain occasions into sign-off's runs and three
+occasions for survivors of further mutant draws.
 
 ## RTL freeze
 
