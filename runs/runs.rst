@@ -224,3 +224,7 @@ nothing was listed, in 24 minutes::
 
    ci: failed: none
    20 passed, 0 failed, 0 listed misses
+
+CI-20 is ``make ci`` on a clean clone of commit 4bc2ec9, the records of
+S16 and S17 on release 1.1's code: the same twenty steps passed, in 23
+minutes.

@@ -228,8 +228,9 @@ S16 rebuilt it byte for byte from a clean checkout of `a183bc9`, the
 release commit, and judged it; S17 is the release run on the same
 checkout; the further DRC and mutant draws ran on the same layout and
 testbench (seeds 2 and 3); CI-19 is `make ci` on a clean clone of
-`a183bc9` (20 passed, 0 failed, 0 listed misses). Later commits change
-only the documents and the run records. The closure work is in the
+`a183bc9` (20 passed, 0 failed, 0 listed misses), and CI-20 on `4bc2ec9`
+the same. Later commits add the script that lists each draw's windows and
+mutants, and change only the documents and the run records. The closure work is in the
 [closure record](runs/closure.rst), the routing work in the
 [routing record](runs/routing.rst) and the sign-off runs in the
 [sign-off record](runs/signoff.rst); the windows and mutants of each draw
