@@ -9,6 +9,7 @@ include tools/bench.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
+include eco/eco.mk
 
 RTL_FILES = $(shell $(PYTHON) scripts/filelist.py files)
 MACRO_MODELS = $(wildcard rtl/models/*.v)
