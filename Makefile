@@ -7,9 +7,9 @@ THREADS ?= 8
 include tools/tools.mk
 include tools/bench.mk
 include flow/flow.mk
+include eco/eco.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
-include eco/eco.mk
 
 RTL_FILES = $(shell $(PYTHON) scripts/filelist.py files)
 MACRO_MODELS = $(wildcard rtl/models/*.v)
