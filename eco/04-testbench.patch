@@ -114,6 +114,7 @@ diff -ruN a/tb/guava_prach_tb.sv b/tb/guava_prach_tb.sv
      forget_records();
    endtask
  
+-  // core reset mid-packet, with the FIFO full, and mid-occasion
 +  // NEIGHBOR_LEFT in an access raised during the core reset
 +  task automatic neighbor_left_after_reset(input string what);
 +    logic [31:0] data;
@@ -127,7 +128,7 @@ diff -ruN a/tb/guava_prach_tb.sv b/tb/guava_prach_tb.sv
 +    end
 +  endtask
 +
-   // core reset mid-packet, with the FIFO full, and mid-occasion
++  // core reset mid-packet, with the FIFO full, mid-occasion, and with the neighbor flags set
    task automatic run_core_reset();
 +    logic [31:0] last_flags;
 +    logic [31:0] running_flags;
