@@ -58,6 +58,7 @@ Address         Name                  Access  Fields
 0x0005          NOISE_MEAN            RO      bits 15:0, noise mean of the last correlation pass
 0x0006          ABOVE_COUNT           RO      bits 10:0, peaks above threshold in the last search
 0x0007          CANCEL_CYCLES         RO      bits 15:0, cycles of the last cancel pass
+0x0008          NEIGHBOR_LEFT         RO      bits 1:0 last finished occasion, bits 3:2 running occasion
 0x0010          CARRIER               RW, S   bits 3:0, sector-carrier 0 to 11
 0x0011          NEIGHBOR_ENABLE       RW, S   bits 1:0, neighbor slots 0 and 1
 0x0012          NCS                   RW, S   bits 9:0, cyclic shift Ncs of the own root pair
@@ -84,6 +85,10 @@ per-occasion register returns the value written, not the shadow. ROOT_COMMIT
 returns ``cfg_err`` with read data 0 when it is read. A write returns read
 data 0.
 
+NEIGHBOR_LEFT was added in release 1.2 and is described in `Peaks left in
+the residual`_. In earlier releases 0x0008 was not listed, so a read of it
+returned ``cfg_err``.
+
 Reset values
 ~~~~~~~~~~~~
 
@@ -105,11 +110,13 @@ IFFT_SHIFT            0x3FF         Every stage shifts, so no input can overflow
 POWER_SHIFT           8
 REBUILD_GAIN          39993         2\ :sup:`10`/839 in U1.15, for IFFT_SHIFT 0x3FF
 ROOT_STAGE0-3         Unknown       Write all four before a commit
+NEIGHBOR_LEFT         0             No peaks left (added in release 1.2)
 ====================  ============  ==========================================================
 
 The loaded flags (STATUS bits 6:4) are clear after a core reset. The
 contents of the root bank survive a core reset but cannot be used until the
-slots are committed again.
+slots are committed again. NEIGHBOR_LEFT is held in the core and only the
+core reset clears it. The register port reset leaves it unchanged.
 
 Register port
 -------------
@@ -163,7 +170,8 @@ and mirror it sends the records and sets IRQ_STATUS.DONE.
 STATUS.BUSY is high from the start of an occasion until DONE is set. While
 it is high, the windows return ``cfg_err``. After DONE, NOISE_MEAN and the
 PROFILE window hold the own mirror's correlation pass, ABOVE_COUNT holds the
-own mirror's search, and CANCEL_CYCLES holds the last cancel pass.
+own mirror's search, CANCEL_CYCLES holds the last cancel pass, and bits 1:0
+of NEIGHBOR_LEFT hold the occasion's neighbor flags.
 
 Loading roots
 ~~~~~~~~~~~~~
@@ -217,14 +225,17 @@ The detection stream is AXI4-Stream on ``core_clk`` with 64-bit records.
 Each occasion sends one record for every window of the own root or mirror
 that holds a peak, the root's records first, each in window order. The last
 record of an occasion has ``m_axis_detection_tlast`` high. An occasion
-without a detection sends one empty record, all 64 bits zero, with
-``m_axis_detection_tlast`` high.
+without a detection sends one empty record with ``m_axis_detection_tlast``
+high. It is zero apart from bits 60:59. Up to release 1.1 the empty record
+was all zero.
 
 ==========  ======================================================================
 Bits        Field
 ==========  ======================================================================
 63          1 for a detection, 0 for the empty record
-62:59       0
+62:61       0
+60:59       Neighbor peaks left in the residual, bit 59 for slot 0 and bit 60 for slot 1
+            (added in release 1.2)
 58:55       CARRIER of the occasion
 54:53       Root slot, always 2
 52          Mirror root
@@ -237,6 +248,43 @@ Bits        Field
 ``m_axis_detection_tready`` may be low at any time. The block keeps up to
 eight records, and the search waits while they are not taken. DONE is set
 only after the occasion's last record has been taken.
+
+Peaks left in the residual
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Added in release 1.2. Each neighbor slot has a flag that shows whether its
+root pair left strong peaks in the residual on which the own root pair is
+detected. The flag of slot s is set at the end of the search of the slot's
+root or mirror when the search counts more qualifying peaks above
+THRESHOLD_NEIGHBOR than its ranked list keeps. The cancel passes remove
+every listed peak, so a set flag means that the others were never
+cancelled. The peak rule and the length of the list are given in the
+specification, section Window search. The own slot 2 never sets a flag, and
+a slot left off in NEIGHBOR_ENABLE is not searched and keeps its flag clear.
+Both flags are cleared when an occasion starts.
+
+Every record of an occasion, the empty record included, carries the
+running flags in bits 60:59. The neighbor searches end before the
+occasion's first record, so all records of one occasion carry the same
+value.
+
+=====  =====================================================================
+Bits   NEIGHBOR_LEFT (0x0008, read-only)
+=====  =====================================================================
+0      Slot 0, last finished occasion
+1      Slot 1, last finished occasion
+2      Slot 0, running occasion
+3      Slot 1, running occasion
+31:4   0
+=====  =====================================================================
+
+Bits 3:2 are copied to bits 1:0 when an occasion finishes, at the clock edge
+that sets DONE. Bits 1:0 then hold until the next occasion finishes and are
+cleared only by a core reset, so read them after DONE. Bits 3:2 can't be
+used for this, because the next occasion can start in the cycle after the
+last one finishes when START and its four packets are already waiting, and
+the start clears them long before you can answer DONE. A write to
+NEIGHBOR_LEFT returns ``cfg_err`` and changes nothing.
 
 Resets
 ------
@@ -316,8 +364,17 @@ Commit while the engine reads the root bank         The commit waits for a free 
 Window read while STATUS.BUSY is high               ``cfg_err``, read data 0.
 RESIDUAL read while tones arrive                    The read returns the word as it is when the
                                                     bank is free, old or new.
+Read of NEIGHBOR_LEFT that the core performs in     Bits 1:0 still hold the flags of the occasion
+the cycle in which an occasion finishes             before. Bits 3:2 hold those of the occasion
+                                                    that finishes.
+Read of NEIGHBOR_LEFT that the core performs in     Bits 3:2 hold the flags as they were before the
+the cycle in which an occasion starts               start clears them. Bits 1:0 are unchanged.
 Request during the other domain's reset             See `Resets`_.
 ==================================================  ================================================
 
 The RESIDUAL window shows the last occasion's final residual only until the
 next occasion's tones overwrite it.
+
+A register read returns the value that the register holds in the one core
+cycle that performs the read. The two NEIGHBOR_LEFT rows were added in
+release 1.2.
