@@ -16,8 +16,18 @@ before it moves into the queue with ``out_last`` low. When the sequencer
 pulses ``occasion_end`` after the occasion's last search, the held record
 moves into the queue with ``out_last`` high. If nothing is held, an all-zero
 record with ``out_last`` high is queued in its place. Entry 0 of the queue
-drives ``out_data`` and ``out_last`` directly, and ``out_valid`` is high
-while the queue holds an entry.
+drives ``out_data`` and ``out_last``, and ``out_valid`` is high while the
+queue holds an entry.
+
+Added in release 1.2, ``out_data`` carries the sequencer's running flags
+``neighbor_left`` in bits 60:59 (bit 59 for slot 0). The search writes bits
+62:59 as zero, so the flags are ORed into entry 0's data at the port and are
+not stored in the queue. The flags change only at ``occasion_start`` and at
+the end of a neighbor search. Both come after the last record of the
+occasion before has left and ahead of the first record of the occasion.
+Every record of an occasion, the empty record included, therefore carries
+the same flags, and ``out_data`` holds still while a record waits for
+``out_ready``.
 
 ``record_ready`` is high while the queue has a free entry and no occasion
 end is waiting. A full queue therefore stalls the search after nine records
@@ -63,10 +73,12 @@ Port               Dir  Width  Function
 ``out_ready``      in   1      ``m_axis_detection_tready``
 ``out_data``       out  64     ``m_axis_detection_tdata``
 ``out_last``       out  1      ``m_axis_detection_tlast``
+``neighbor_left``  in   2      Running flags from ``u_sequencer``, into bits 60:59
+                               (added in release 1.2)
 =================  ===  =====  ==================================================
 
-An empty record is all zero. A record from the search has bit 63 set, so you
-can tell the two apart without ``out_last``.
+An empty record is zero apart from bits 60:59. A record from the search has
+bit 63 set, so you can tell the two apart without ``out_last``.
 
 Unit test
 ^^^^^^^^^

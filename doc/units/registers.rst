@@ -57,6 +57,16 @@ to two inputs of a cell. The root
 commit computes the word address 84·slot + index at decode and writes the
 four staging registers as one 128-bit word.
 
+NEIGHBOR_LEFT (0x0008) was added in release 1.2. It has no decoded select
+and no flops of its own. Its hit is decoded from the captured address, which
+holds from the request to the result, and gates ``neighbor_left`` and
+``neighbor_left_last`` from the sequencer into bits 3:2 and 1:0 of the read
+multiplexer. The hit counts as read-only, so a write gets ``cfg_err``. The
+value is sampled in cycle q + 2 like the other plain registers, which gives
+the outcomes in the interface specification, section Requests that meet.
+The flags are held in the sequencer in the core domain, so the register
+port reset does not touch them.
+
 The loaded flags follow these rules in every cycle:
 
 * A commit of word 83 sets the slot's flag in the cycle of its grant.

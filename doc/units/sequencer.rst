@@ -48,6 +48,28 @@ residual. After the own mirror's search, the sequencer pulses
 ``detect_idle``. ``occasion_done`` pulses in the cycle after it sees
 ``detect_idle`` high.
 
+.. rubric:: Peaks left in the residual
+
+Added in release 1.2. The sequencer keeps one running flag for each
+neighbor slot in ``neighbor_left``, bit s for slot s. The flag of slot s is
+set in a cycle in which the sequencer is in the search step of slot s, root
+or mirror, and ``search_done`` is high, when ``above_count`` is greater than
+``list_length`` in that cycle. The ranked list keeps K entries (see Window
+search) and the cancel passes above take every kept entry, so a set flag
+means that qualifying peaks above the neighbor threshold were never
+cancelled. The own slot 2 never sets a flag, and a disabled neighbor slot is
+never searched.
+
+``occasion_start`` clears both running flags. Otherwise they are only set,
+so each is an OR over its slot's searches in the occasion. In the cycle of
+``occasion_done`` they are copied to ``neighbor_left_last``, which is
+loaded at no other time and cleared only by the reset. The copy is needed
+because the next occasion can start in the cycle after ``occasion_done``
+when START and its tones are already waiting, and its ``occasion_start``
+clears the running flags long before firmware can answer DONE (design
+review, DR-14). The records carry the running flags, and NEIGHBOR_LEFT
+shows both.
+
 .. rubric:: Outputs
 
 ======================  ==================================================================
@@ -64,6 +86,10 @@ Output                  Value
 ``residual_release``    One cycle, once per occasion
 ``detect_end``          One cycle, after the last search
 ``occasion_done``       One cycle
+``neighbor_left``       Running flags of slots 0 and 1, cleared at ``occasion_start``
+                        (added in release 1.2)
+``neighbor_left_last``  ``neighbor_left`` as it was at the last ``occasion_done``
+                        (added in release 1.2)
 ======================  ==================================================================
 
 .. rubric:: Handshake rules
@@ -101,8 +127,11 @@ clear afterwards.
 .. rubric:: Clock gating
 
 The sequencer's own clock runs while ``engine_busy`` is high, while an
-occasion is about to start, and during reset. The command settings have
-their own clock gate, open in the cycles in which a command is issued.
+occasion is about to start, and during reset. The four flag registers
+share this clock, which runs in every cycle that sets, clears or copies
+them because ``engine_busy`` is high from ``occasion_start`` to
+``occasion_done``, both included. The command settings have their own
+clock gate, open in the cycles in which a command is issued.
 
 .. rubric:: Unit test
 
