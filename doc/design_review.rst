@@ -8,6 +8,14 @@ review of the plan added the cases marked R2. The results are those of
 release 1.1: S16 is ``make signoff`` on its commit, which rebuilt the
 layout R99, and CI-19 is ``make ci`` on the same commit.
 
+DR-14 and DR-15 come from a review of the plan for ECO 1 (release 1.2) by
+one reviewer, who read the requirements, the plan's ECO section and the
+released design. That review found no fault in the register fanout of the
+tapped registers, the detection port's output budget, hold at FF, reset,
+packet errors, slot stalls, clock gating and the chains' sense. The two rows
+name the test and the run that show their fixes, and no result of either
+is recorded yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -171,6 +179,30 @@ layout R99, and CI-19 is ``make ci`` on the same commit.
        the bridge; requests are taken only after both are released, and a
        request cut off by a core reset ends with cfg_err.
      - Bridge unit test; bench runs ``core_reset`` and ``cfg_reset``.
+   * - DR-14
+     - START and the next occasion's tones wait while the detection port
+       is held off through the own records. The next occasion starts in
+       the cycle after ``occasion_done`` and clears the running flags
+       before DONE reaches ``cfg_irq``, so NEIGHBOR_LEFT reads 00 for an
+       occasion whose records all carried 01.
+     - High
+     - Bits 1:0 of NEIGHBOR_LEFT are a copy of the flags loaded at
+       ``occasion_done`` and cleared only by the core reset. Bits 3:2 show
+       the running flags, which the records carry.
+     - Bench run ``backpressure``: two occasions back to back under
+       detection backpressure, the first leaving peaks of slot 0 and the
+       second none, with NEIGHBOR_LEFT read after each DONE.
+   * - DR-15
+     - The finish stage fills every gap in the rows, so release 1.1's
+       routed database has no free site. The first new cell needs fill
+       removed and the fill put back has new names, so a frozen table
+       that keeps every base instance forbids the ECO's own placement.
+     - Medium
+     - The ``[frozen]`` table of the ECO's sign-off configuration keeps
+       every base instance other than fill, with its master and location,
+       and every net that the ECO does not touch.
+     - The ECO configuration's sign-off run (S18), whose ``frozen`` check
+       judges the table against release 1.1's routed database.
 
 Changes after the review
 ------------------------
