@@ -23,7 +23,7 @@ sends one record per detected preamble through ``u_detect``.
 ``u_sequencer`` runs the passes, and ``u_registers`` with ``u_bridge``
 serves the register port.
 
-Added in release 1.2, ``u_sequencer`` also flags each neighbor slot whose
+Since release 1.2, ``u_sequencer`` also flags each neighbor slot whose
 searches found more qualifying peaks than the ranked list keeps, because
 the peaks beyond the list stay in the residual. ``u_detect`` puts the
 running flags into every record, and ``u_registers`` shows them with the

@@ -19,7 +19,7 @@ record with ``out_last`` high is queued in its place. Entry 0 of the queue
 drives ``out_data`` and ``out_last``, and ``out_valid`` is high while the
 queue holds an entry.
 
-Added in release 1.2, ``out_data`` carries the sequencer's running flags
+Since release 1.2, ``out_data`` also carries the sequencer's running flags
 ``neighbor_left`` in bits 60:59 (bit 59 for slot 0). The search writes bits
 62:59 as zero, so the flags are ORed into entry 0's data at the port and are
 not stored in the queue. The flags change only at ``occasion_start`` and at
