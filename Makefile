@@ -42,12 +42,25 @@ ci:
 
 .PHONY: ci
 
-# Rebuild the design to GDS and its views, run the project's own checks, then sign-off, and
-# report the memory power, the drop and the feed-point currents from sign-off's run
+# Rebuild release 1.1's layout and ECO 1 on it from the committed files, run the project's checks
+# on the ECO's database and the proof of its netlist, then sign-off under the ECO's configuration,
+# and last the supply report from that run
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 signoff:
+	@$(MAKE) --no-print-directory final eco-synth eco eco-gds eco-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(SIGNOFF) run signoff/$(ECO_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory supply-report SUPPLY_CONFIG=signoff/$(ECO_TOP).toml \
+	  SIGNOFF_RUN=$(or $(BUILD),build)/signoff/$(ECO_TOP) || status=1; \
+	exit $$status
+
+# Release 1.1's own sign-off, on its database and views
+signoff-base:
 	@$(MAKE) --no-print-directory final gds handoff
 	@status=0; \
 	$(MAKE) --no-print-directory flow-final-checks || status=1; \
@@ -57,4 +70,4 @@ signoff:
 	$(MAKE) --no-print-directory supply-report || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-base

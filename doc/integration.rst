@@ -282,6 +282,54 @@ therefore rest on the typical models and are estimates:
 
 The memories were taken as black boxes from their LEF in DRC and LVS.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with functional ECO 1, which tells firmware and
+the DSP cluster when a neighbor root left strong peaks in the residual.
+The ECO was made on the routed layout R99 as a scripted stage, so the
+outline, pins, supply grid, clocks, resets and port budgets above hold
+unchanged, and every cell of R99 other than fill keeps its master and
+place. For the SoC it changes the following.
+
+======================  ==================================================================
+Item                    Change
+======================  ==================================================================
+Register 0x0008         NEIGHBOR_LEFT, read-only (interface specification, section
+                        Registers). Release 1.1 answered a read of it with ``cfg_err``.
+Detection record        Bits 60:59 carry the flags of neighbor slots 1 and 0 in every
+                        record of an occasion, the empty record included.
+Scan chain 3            Four more scan flops (the flags) between ``u_sequencer.slot[1]``
+                        and ``u_sequencer.mirror``, all on ``core_clk``. Four inverting
+                        flops keep the chain's sense.
+Views                   GDS, netlist, SPEF and both Liberty models are new. The LEF is
+                        unchanged. The SDC's port budgets keep their values and may name
+                        other reference flops, since the clock arrivals moved slightly.
+======================  ==================================================================
+
+``make eco-handoff`` builds the views of release 1.2 into
+``build/eco/flow/handoff/``, and ``make eco-checks`` runs the view check,
+the scan shift and the project's other checks on them.
+
+The ECO's size
+~~~~~~~~~~~~~~
+
+The plan estimated four flops and about 50 logic cells, plus buffers and
+hold buffers. The targets allow that estimate and a little room:
+
+* Cells added, at most 60: the four flag registers, 50 logic cells, two
+  buffers for the long wires from the sequencer to the detection port's
+  buffers on the east edge, and four hold buffers.
+* Nets rerouted, at most 125: one new net for each added cell (60), the
+  existing nets that gain or lose a pin (54 by the plan: 22 register
+  outputs read by the set logic, 19 read by the register decode, the two
+  queue heads and two port nets, the six old D nets of the read path, the
+  chain's link, the clock leaf and the scan enable), and ten neighbours
+  whose wires the router moves.
+
+``scripts/eco_report.py`` counts both from the layouts before and after
+the ECO, and fails above either target.
+
 Building and checking the views
 -------------------------------
 
