@@ -28,7 +28,7 @@ unit-%:
 	@mkdir -p $(BUILD)/unit/$*
 	$(PYTHON) tests/unit/$*/vectors.py $(BUILD)/unit/$*
 	@echo "unit $*: simulation"
-	cd $(BUILD)/unit/$* && $(SIMULATOR) $(SIMULATOR_FLAGS) -F $(CURDIR)/tests/unit/$*/files.f --top $*_tb +vectors=$(CURDIR)/$(BUILD)/unit/$* --seed 1
+	cd $(BUILD)/unit/$* && $(SIMULATOR) $(SIMULATOR_FLAGS) -F $(CURDIR)/tests/unit/$*/files.f --top $*_tb +vectors=$(abspath $(BUILD))/unit/$* --seed 1
 
 units: $(addprefix unit-,$(UNITS))
 
