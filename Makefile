@@ -55,8 +55,7 @@ signoff:
 	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(SIGNOFF) run signoff/$(ECO_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory supply-report SUPPLY_CONFIG=signoff/$(ECO_TOP).toml \
-	  SIGNOFF_RUN=$(or $(BUILD),build)/signoff/$(ECO_TOP) || status=1; \
+	$(MAKE) --no-print-directory eco-supply-report || status=1; \
 	exit $$status
 
 # Release 1.1's own sign-off, on its database and views

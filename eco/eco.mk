@@ -77,7 +77,22 @@ eco-checks: $(ECO_FINAL)
 	$(MAKE) --no-print-directory eco-report || status=1; \
 	exit $$status
 
-.PHONY: eco-src eco-run eco-synth eco eco-gds eco-handoff eco-report eco-checks
+# Pictures of the ECO's layout for the README, its cells marked
+doc/images/eco_layout.png: $(ECO_FLOW)/final/$(FLOW_TOP).gds scripts/eco_picture.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO_FLOW)/final/$(FLOW_TOP).gds --def $(ECO_FLOW)/final/$(FLOW_TOP).def \
+	  --out $@ --zoom-out doc/images/eco_zoom.png
+
+eco-picture: doc/images/eco_layout.png
+
+# Memory power, drop and feed-point currents from the ECO configuration's sign-off run
+ECO_SIGNOFF_RUN ?= $(or $(BUILD),build)/signoff/$(ECO_TOP)
+
+eco-supply-report:
+	@$(PYTHON) scripts/supply_report.py --config signoff/$(ECO_TOP).toml --run $(ECO_SIGNOFF_RUN) \
+	  > $(ECO_SIGNOFF_RUN)/supply_report.txt; status=$$?; cat $(ECO_SIGNOFF_RUN)/supply_report.txt; exit $$status
+
+.PHONY: eco-src eco-run eco-synth eco eco-gds eco-handoff eco-report eco-checks eco-supply-report eco-picture
 
 # The ECO report on targets of 40 cells and 60 nets, which must fail
 eco-report-test: $(ECO_FINAL)

@@ -258,10 +258,9 @@ flow-stage-slack-test: $(FLOW_HANDOFF_SPEF)
 # Memory power, static drop at the memories and in the logic, and the current at each feed
 # point, read from a sign-off run's power and ir checks
 SIGNOFF_RUN ?= $(or $(BUILD),build)/signoff/$(FLOW_TOP)
-SUPPLY_CONFIG ?= signoff/$(FLOW_TOP).toml
 
 supply-report:
-	@$(PYTHON) scripts/supply_report.py --config $(SUPPLY_CONFIG) --run $(SIGNOFF_RUN) \
+	@$(PYTHON) scripts/supply_report.py --config signoff/$(FLOW_TOP).toml --run $(SIGNOFF_RUN) \
 	  > $(SIGNOFF_RUN)/supply_report.txt; status=$$?; cat $(SIGNOFF_RUN)/supply_report.txt; exit $$status
 
 .PHONY: supply-report
