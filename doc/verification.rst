@@ -430,6 +430,112 @@ of ``workload`` inverted in a copy of the case files, the run stops with
 ``occasion 0 record 2: got 81d0a404000900eb ... expected 81d0a404000900ea``
 and does not print ``BENCH PASS``.
 
+Release 1.2: neighbor peaks left
+--------------------------------
+
+Release 1.2 changes the RTL, the model, the cases, the testbench and three
+unit tests by the patches in ``eco/``, which ``make eco-src`` applies to a
+copy of the sources in ``build/eco/src``. ``make eco-run
+ECO_TARGET=bench`` runs the patched testbench on the patched RTL, and the
+same holds for ``units``, ``xcheck``, ``lint`` and ``cases``. The files of
+release 1.1 are not edited, so make still builds its layout. CI runs the
+patched units, bench, four-state check and case check, and sign-off's
+function checks under the ECO's configuration, and it also runs the bench
+of release 1.1.
+
+From release 1.2 the block flags a neighbor slot whose root or mirror
+search counted more peaks above THRESHOLD_NEIGHBOR than its ranked list
+kept (ABOVE_COUNT greater than the list length). The model sets the flag of
+the slot for the occasion, puts the flags in bits 60:59 of every record of
+that occasion, the empty record included, and gives the value of
+NEIGHBOR_LEFT (0x0008). Every occasion that runs reads NEIGHBOR_LEFT under
+mask 0xF after its DONE, and NEIGHBOR_LEFT is among the reset values that
+every run checks after power-up and after each core reset. The records are
+compared in all 64 bits as before, so bits 60:59 are checked in every run.
+
+======================================  ==========================================  ===================================================
+Check                                   Run and occasion                            Result against the RTL of release 1.1
+======================================  ==========================================  ===================================================
+Root search keeps 2 of 3 peaks, slot 0  ``passes`` occasion 3; also occasion 2      Records read ``neighbor left 00``, expected 01.
+alone                                   (6 of 7) and ``backpressure`` occasion 1    NEIGHBOR_LEFT read 0 with ``cfg_err``, expected 5
+                                        (8 of 10)
+Flag from the mirror's search alone     ``windows`` occasion 4: two preambles on    4 records with 00, expected 01; read 0, expected 5
+                                        root 129, three on its mirror
+Both slots                              ``cfg_reset`` occasion 1: three preambles   4 records with 00, expected 11; read 0, expected F
+                                        on root 129 and on mirror 452
+Disabled slot stays clear               ``windows`` occasion 4: three preambles on  Fails through the slot 0 flag and the read only,
+                                        root 387 with NEIGHBOR_ENABLE 1             because the old RTL has no flag of slot 1 to set
+Empty record carries the flag           ``passes`` occasion 3, ``backpressure``     ``got 0000000000000000, expected 0800000000000000``
+                                        occasion 1
+Back to back under held backpressure    ``backpressure`` occasions 2 and 3          ``NEIGHBOR_LEFT after the first DONE: read
+(DR-14)                                                                             00000000, expected 00000001``, and 6 records with 00
+Running flags cleared at a start, set   ``core_reset`` occasions 4 and 5            ``cfg_err`` on each read, and ``first access read
+by a search, cleared by a core reset                                                NEIGHBOR_LEFT 00000000 err 1``
+Kept across a register port reset       ``cfg_reset`` after occasion 1              Read 0, expected F
+Write of NEIGHBOR_LEFT refused          ``no_neighbors`` register rules             Passes, because 0x0008 was unlisted before
+Reset value 0                           Every run                                   ``read 0008: cfg_err 1, expected 0``
+======================================  ==========================================  ===================================================
+
+In the back-to-back case, ``m_axis_detection_tready`` is held low from the
+first START until the six records of occasion 2 are queued, the roots and
+tones of occasion 3 are in and START is set again (STATUS reads 0x57). The
+records are then released. Occasion 3 starts right after the DONE of
+occasion 2, so the read after that interrupt must give the flags of
+occasion 2 in bits 1:0 and the cleared running flags of occasion 3 in bits
+3:2. Of the reads of occasion 2 only its NEIGHBOR_LEFT entry is used,
+because occasion 3 is already running. A register that showed only the
+running flags would read 0 there. In ``core_reset``, occasion 4 runs to its
+end with slot 0 flagged. Occasion 5 repeats it, and the testbench waits
+until NEIGHBOR_LEFT reads 1 (running flags cleared at the start) and then 5
+(set again by the slot 0 search). It then asserts the core reset, and the
+first access, raised during the reset, must read 0.
+
+The unlisted-address read of the register rules now goes to 0x0009.
+
+Six changes to a copy of the new RTL were also run, each against the runs
+named:
+
+===============================================  ==============================  ==================================================
+Change                                           Runs                            First failure
+===============================================  ==============================  ==================================================
+Bits 1:0 of NEIGHBOR_LEFT show the running       ``backpressure``,               ``NEIGHBOR_LEFT after the first DONE: read
+flags                                            ``core_reset``                  00000000, expected 00000001``
+No reset of either flag register                 ``core_reset``                  Reset value ``0000000x`` at power-up, and ``first
+                                                                                 access read NEIGHBOR_LEFT 00000005``
+Flags set by root searches only                  ``windows``, ``cfg_reset``      Occasion 4 records with 00, expected 01. Occasion 1
+                                                                                 records with 01, expected 11
+Running flags not cleared at the start           ``backpressure``,               ``read 00000005, expected 00000001``, and
+                                                 ``core_reset``                  ``running flags cleared at the start ... never 1``
+Slot bits swapped                                ``passes``, ``windows``         Records with 10, expected 01
+Slot 1 flag set by any slot other than 0         ``windows``                     Own-only occasion 0, records with 10, expected 00
+===============================================  ==============================  ==================================================
+
+The ``passes`` run does not catch the missing clear at the start, because
+its occasions 2 and 3 both flag slot 0, and ``cfg_reset`` does not catch
+swapped slot bits, because its occasion flags both slots.
+
+The testbench cannot place a register access so that the core performs it
+in the cycle of ``occasion_done`` or of ``occasion_start``, so those two
+cycles of NEIGHBOR_LEFT are not checked. A reset of the register port alone
+was not given a change that would clear the flags, and the check that a
+disabled slot stays clear cannot fail on any change tried here, since a
+disabled slot is never searched.
+
+The unit tests of the sequencer, the detection queue and the registers
+cover the new logic on their own. The sequencer test compares both flag
+pairs with a model in every cycle while the search counts are drawn equal
+to the list length, one above and one below it, and far above it with low
+bits under it. The detection queue test checks bits 60:59 on data and empty
+records for every flag value. The register test reads all sixteen values
+of NEIGHBOR_LEFT, a write to it, and reads whose perform cycle lies one
+cycle before, in and after ``occasion_start`` and ``occasion_done``. That
+last check covers at unit level the two cycles that the top-level
+testbench cannot place. Seventeen changes to a copy of the patched RTL (the
+set condition's comparison, the clears, the copy, the slot decode, the
+detection OR, the 0x0008 decode, the read-only rule and a registered read)
+each failed its unit test. The register unit has no register-port reset,
+so that case rests on the ``cfg_reset`` run alone.
+
 Scan shift
 ----------
 
