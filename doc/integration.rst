@@ -307,6 +307,13 @@ Views                   GDS, netlist, SPEF and both Liberty models are new. The 
                         other reference flops, since the clock arrivals moved slightly.
 ======================  ==================================================================
 
+The figures of the sections above are S16's on R99. On the ECO's layout E1,
+S18 measured the same static drop (2.08% on VDD and 2.44% on VSS) and
+power (57.04 mW), the same mean clock arrivals within 0.2 ps, setup
++28.3 ps at SS and hold +6.7 ps at FF. The new path from the flags to
+``m_axis_detection_tdata[60]`` is the worst output setup path at FF, with
+285.7 ps to spare.
+
 ``make eco-handoff`` builds the views of release 1.2 into
 ``build/eco/flow/handoff/``, and ``make eco-checks`` runs the view check,
 the scan shift and the project's other checks on them.

@@ -107,6 +107,7 @@ R96    (none)    GDS                  --          --        --        137   1   
 R97    (none)    GDS                  --          --        --        137   1         --     --          R96, own pads taken in at steps only
 R98    (none)    GDS                  --          --        --        137   0         --     --          steps cut near the other net; drop 3.78%
 R99    6018721   GDS                  +22.8       0         +10.0     137   0         107 k  16,786      0.08 µm near joints and pads; S16
+E1     fc2af22   ECO, GDS             +18.4       0         +7.4      --    0         107 k  16,792      ECO 1 on R99, extracted; see eco
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed, R28 to R32 and R34 on settings
@@ -123,6 +124,7 @@ the runs that decided something.
 * `Routing <routing.rst>`_ (R14 to R26)
 * `Closure <closure.rst>`_ (R27 to R94: static drop, overflow, stage slack, fanout, leakage recovery, piles)
 * `Sign-off <signoff.rst>`_ (S1 to S11, on R21, R22, R24, R26, R27, R33, R35, R38 and R41)
+* `ECO 1 <eco.rst>`_ (E1, the ECO stage on R99; its figures are the stage's own timer on extracted wires)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
 of R12 rebuilt from scratch: the same worst slack (+23.14 ps), die
@@ -228,3 +230,17 @@ nothing was listed, in 24 minutes::
 CI-20 is ``make ci`` on a clean clone of commit 4bc2ec9, the records of
 S16 and S17 on release 1.1's code: the same twenty steps passed, in 23
 minutes.
+
+CI-21 is ``make ci`` on a clean clone of commit 9cea52b, the code of ECO 1
+with its patched tests. CI now judges the shipped RTL, the patched copy:
+its lint, unit tests, bench, four-state check and cases, and sign-off's
+function checks under the ECO's configuration, where coverage read 99.85%
+of lines and 98.75% of branches and the mutants 28 of 30 and 18 of 20,
+with release 1.1's four survivors and none in the ECO's logic. It also ran
+release 1.1's own bench, the flow to R99 with its checks, the ECO stage on
+that database, the proof of the ECO's netlist and the ECO report with its
+failing test. Twenty-seven steps passed and nothing was listed, in 24
+minutes::
+
+   ci: failed: none
+   27 passed, 0 failed, 0 listed misses
