@@ -521,6 +521,13 @@ was not given a change that would clear the flags, and the check that a
 disabled slot stays clear cannot fail on any change tried here, since a
 disabled slot is never searched.
 
+The new occasions lengthen four runs: ``windows`` to 196,251 cycles,
+``core_reset`` to 213,242, ``cfg_reset`` to 128,604 and ``backpressure`` to
+213,454, all in the four-state simulator; the others grow by at most 153
+cycles from the extra reads, and ``passes`` stays the longest at 230,611.
+Sign-off's bench ran the twelve patched runs on the patched RTL, and its
+gate simulation on the patched RTL's netlist and on the ECO's, in S18.
+
 The unit tests of the sequencer, the detection queue and the registers
 cover the new logic on their own. The sequencer test compares both flag
 pairs with a model in every cycle while the search counts are drawn equal
