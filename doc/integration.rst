@@ -236,17 +236,20 @@ stitched by location. Every flop but the reset synchronizers is a scan flop
 (SDFH), and every memory wrapper holds the memory's enables low while
 ``scan_en`` is high.
 
-==========  =====================  ===============================  ===================
-Chain       Scan flops (R99)       Clocks                           Ends on
-==========  =====================  ===============================  ===================
-0, 5, 6     2,667 each             core_clk                         core_clk
-1 to 4      2,667 each             core_clk, then a lockup latch,   cfg_clk
-                                   then cfg_clk
-7           2,663                  core_clk                         core_clk
-==========  =====================  ===============================  ===================
+==========  =============  ==================  ===============================  ===================
+Chain       Scan flops     Scan flops          Clocks                           Ends on
+            (R99, 1.1)     (E1, 1.2)
+==========  =============  ==================  ===============================  ===================
+0, 5, 6     2,667 each     2,667 each          core_clk                         core_clk
+1, 2, 4     2,667 each     2,667 each          core_clk, then a lockup latch,   cfg_clk
+                                               then cfg_clk
+3           2,667          2,671               core_clk, then a lockup latch,   cfg_clk
+                                               then cfg_clk
+7           2,663          2,663               core_clk                         core_clk
+==========  =============  ==================  ===============================  ===================
 
-The final netlist of R99 holds 21,332 scan flops (21,996 in R26 to R35)
-and four lockup latches. Each
+The final netlist of release 1.2 (E1) holds 21,336 scan flops and that of
+R99 21,332 (21,996 in R26 to R35), each with four lockup latches. Each
 lockup latch is a DLLx1 on ``core_clk`` between the last ``core_clk`` flop
 and the first ``cfg_clk`` flop of its chain. The scan flop has only an
 inverted output, so each chain passes its data on with a sense that

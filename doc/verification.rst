@@ -467,10 +467,10 @@ Disabled slot stays clear               ``windows`` occasion 4: three preambles 
                                         root 387 with NEIGHBOR_ENABLE 1             because the old RTL has no flag of slot 1 to set
 Empty record carries the flag           ``passes`` occasion 3, ``backpressure``     ``got 0000000000000000, expected 0800000000000000``
                                         occasion 1
-Back to back under held backpressure    ``backpressure`` occasions 2 and 3          ``NEIGHBOR_LEFT after the first DONE: read
-(DR-14)                                                                             00000000, expected 00000001``, and 6 records with 00
-Running flags cleared at a start, set   ``core_reset`` occasions 4 and 5            ``cfg_err`` on each read, and ``first access read
-by a search, cleared by a core reset                                                NEIGHBOR_LEFT 00000000 err 1``
+Back to back under held backpressure    ``backpressure`` occasions 2 and 3          ``read 00000000, expected 00000001`` after the
+(DR-14)                                                                             first DONE, and 6 records with 00
+Running flags cleared at a start, set   ``core_reset`` occasions 4 and 5            ``cfg_err`` on each read, and the first access
+by a search, cleared by a core reset                                                after the reset reads 00000000 with ``cfg_err``
 Kept across a register port reset       ``cfg_reset`` after occasion 1              Read 0, expected F
 Write of NEIGHBOR_LEFT refused          ``no_neighbors`` register rules             Passes, because 0x0008 was unlisted before
 Reset value 0                           Every run                                   ``read 0008: cfg_err 1, expected 0``
@@ -498,14 +498,14 @@ named:
 ===============================================  ==============================  ==================================================
 Change                                           Runs                            First failure
 ===============================================  ==============================  ==================================================
-Bits 1:0 of NEIGHBOR_LEFT show the running       ``backpressure``,               ``NEIGHBOR_LEFT after the first DONE: read
-flags                                            ``core_reset``                  00000000, expected 00000001``
-No reset of either flag register                 ``core_reset``                  Reset value ``0000000x`` at power-up, and ``first
-                                                                                 access read NEIGHBOR_LEFT 00000005``
+Bits 1:0 of NEIGHBOR_LEFT show the running       ``backpressure``,               ``read 00000000, expected 00000001`` after the
+flags                                            ``core_reset``                  first DONE
+No reset of either flag register                 ``core_reset``                  Reset value ``0000000x`` at power-up, and the
+                                                                                 first access after the reset reads 00000005
 Flags set by root searches only                  ``windows``, ``cfg_reset``      Occasion 4 records with 00, expected 01. Occasion 1
                                                                                  records with 01, expected 11
-Running flags not cleared at the start           ``backpressure``,               ``read 00000005, expected 00000001``, and
-                                                 ``core_reset``                  ``running flags cleared at the start ... never 1``
+Running flags not cleared at the start           ``backpressure``,               ``read 00000005, expected 00000001``, and the
+                                                 ``core_reset``                  wait for the cleared flags never ends
 Slot bits swapped                                ``passes``, ``windows``         Records with 10, expected 01
 Slot 1 flag set by any slot other than 0         ``windows``                     Own-only occasion 0, records with 10, expected 00
 ===============================================  ==============================  ==================================================
@@ -564,6 +564,8 @@ seven pass. CI runs both on the placed netlist.
 ===========================  ============================================  ======
 Netlist                      Result                                        Layout
 ===========================  ============================================  ======
+Final                        8 of 8 chains pass, chain 3 with 2,671 flops  E1
+Final, chain 3 cut           chain 3 fails alone                           E1
 Final                        8 of 8 chains pass                            R99
 Final, chain 3 cut           chain 3 fails alone                           R99
 Final                        8 of 8 chains pass, 2,816 to 2,820 bits each  R26
