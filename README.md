@@ -119,7 +119,7 @@ same checkout. Both judge the ECO's layout E1, which is R99 with ECO 1.
 | Layers | signals on M1 to M7, power on M8 and M9 | routing 6 of 6 pass: no router marker, open or short, no signal above M7 | S19 |
 | Global route overflow | none before detailed routing (the flow's rule) | **137 tracks on 132 gcell edges in R99 (open)**; the ECO's incremental route adds no figure of its own; detailed routing closes with no marker | R99, E1 |
 | Static IR drop | at most 3% a rail, from the block's feed points | 2.08% on VDD and 2.44% on VSS, both at `u_ifft.u_delay64`; at most 1.60% in the logic; every memory counted at or above its assumed power | S19, S18 |
-| DRC, LVS | no class of error beyond a stock block's; LVS clean | DRC 3 of 3 and LVS 7 of 7 pass; 160,440 markers in rules that stock blocks break too; memories taken as LEF black boxes; two further draws pass | S19, draws |
+| DRC, LVS | no class of error beyond a stock block's; LVS clean | DRC 3 of 3 and LVS 7 of 7 pass; 160,440 markers in rules that stock blocks break too; memories taken as LEF black boxes; four further draws pass | S19, draws |
 | Power at the workload | reported | 57.0 mW at TT: memories 38.76 mW (0.02 mW each of it added by the limits), leakage 1.41 mW | S19 |
 | Cells | about 91,000 planned (limits) | 90,420 synthesized from the patched RTL, 107,097 placed in E1 | S19 |
 | Die area | at most 46,009 µm² | 46,008 µm² | S19 |
@@ -192,13 +192,12 @@ Known weaknesses, found by reading and by the tests:
   ports, none proved. The seed 2 draw therefore catches 25 of 30 mutants
   (83.3%), under the 85% bar, and the seed 3 draw 27 of 30 (90.0%); both
   catch 18 or more of 20 in control logic.
-* The DRC deck runs on 98 of the die's 486 windows a draw. Its draws on
-  E1 (the release's, seeds 2 and 3) took the same 215 windows as on R99
-  and found no marker beyond a stock block's, but the release's draw holds
-  none of the 12 windows with the ECO's cells, and seeds 2 and 3 only
-  seven of them; (14, 10), (15, 9), (16, 9), (17, 8) and (23, 8) were not
-  judged by the deck (see the sign-off record, Other draws on E1). The
-  router's own check covers the whole die.
+* The DRC deck runs on 98 of the die's 486 windows a draw. Five draws on
+  E1 (the release's and seeds 2 to 5) found no marker beyond a stock
+  block's, but they held only 41 of the ECO's 50 cells (the release's draw
+  3); nine, among them two of the flag registers, lay in no judged window
+  (see the sign-off record, Other draws on E1). The router's own check
+  covers the whole die.
 * Hold at FF has 6.7 ps to spare in sign-off (S19), and the FF timing view
   10.2 ps, both on the input `cfg_wdata[12]` into the register bridge.
 * The own root slot is released only at the end of an occasion, so a
@@ -229,7 +228,7 @@ is release 1.1's layout, the flow on the RTL of commit `d001c99` with the
 flow files of `6018721`; E1 is ECO 1 on it. S18 rebuilt R99 byte for byte
 from a clean checkout of `fc2af22`, release 1.2's commit, ran the ECO to E1
 and judged it; S19 is the release run on the same checkout, where the
-seed 2 and seed 3 DRC draws also ran; the seed 2 and seed 3 mutant draws
+seed 2 to seed 5 DRC draws also ran; the seed 2 and seed 3 mutant draws
 on the patched RTL ran in the main build at the same code. CI-21 is `make
 ci` on a clean clone of `9cea52b`, the ECO's code and tests (27 passed, 0
 failed, 0 listed misses); the later code commits change only the make
