@@ -244,3 +244,10 @@ minutes::
 
    ci: failed: none
    27 passed, 0 failed, 0 listed misses
+
+CI-22 is ``make ci`` on a clean clone of commit 15da9a7, the code of
+release 1.2 with S18's and S19's records. The same twenty-seven steps
+passed and nothing was listed, in 28 minutes while two DRC draws ran
+beside it. A first attempt stopped in the leakage recovery when the disk
+filled up, and was run again after old build folders were removed.
+

@@ -231,9 +231,9 @@ and judged it; S19 is the release run on the same checkout, where the
 seed 2 to seed 5 DRC draws also ran; the seed 2 and seed 3 mutant draws
 on the patched RTL ran in the main build at the same code. CI-21 is `make
 ci` on a clean clone of `9cea52b`, the ECO's code and tests (27 passed, 0
-failed, 0 listed misses); the later code commits change only the make
-targets of the ECO's supply report and picture, and the rest change the
-tool notes, the documents and the run records. The ECO's record is in
+failed, 0 listed misses), and CI-22 the same on `15da9a7`, which holds
+release 1.2's code and S18's and S19's records; later commits change only
+the run records and this README. The ECO's record is in
 [runs/eco.rst](runs/eco.rst) and the sign-off runs in the
 [sign-off record](runs/signoff.rst).
 
