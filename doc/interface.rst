@@ -52,11 +52,15 @@ Address         Name                  Access  Fields
 0x0000          ID                    RO      0x4750_0001
 0x0001          CONTROL               RW      bit 0 START
 0x0002          STATUS                RO      bit 0 BUSY, bit 1 OCCASION_READY, bit 2 START,
-                                              bits 6:4 SLOT_LOADED, bits 10:8 SLOT_IN_USE
+                                              bits 6:4 SLOT_LOADED, bits 10:8 SLOT_IN_USE.
+                                              OCCASION_READY is high while four good packets are
+                                              held, from the last beat of antenna 3 until the
+                                              block has read the residual for the own mirror.
 0x0003          IRQ_STATUS            W1C     bit 0 DONE, bit 1 PACKET_ERROR
 0x0004          IRQ_ENABLE            RW      bits 1:0
 0x0005          NOISE_MEAN            RO      bits 15:0, noise mean of the last correlation pass
-0x0006          ABOVE_COUNT           RO      bits 10:0, peaks above threshold in the last search
+0x0006          ABOVE_COUNT           RO      bits 10:0, peaks above threshold in the last search,
+                                              counted from 0 while a search runs
 0x0007          CANCEL_CYCLES         RO      bits 15:0, cycles of the last cancel pass
 0x0008          NEIGHBOR_LEFT         RO      bits 1:0 last finished occasion, bits 3:2 running occasion
 0x0010          CARRIER               RW, S   bits 3:0, sector-carrier 0 to 11
@@ -70,17 +74,21 @@ Address         Name                  Access  Fields
 0x0018          REBUILD_GAIN          RW, S   bits 15:0, canceller amplitude gain
 0x0020-0x0023   ROOT_STAGE0-3         RW      staging register i holds bits 32i+31 to 32i of a root word
 0x0024          ROOT_COMMIT           WO      bits 6:0 word within the slot (0 to 83), bits 9:8 slot (0 to 2)
-0x4000-0x4FFF   RESIDUAL              RO      bits 11:10 antenna, bits 9:0 tone (0 to 838): the tone word
-0x5000-0x53FF   ROOTS                 RO      bits 9:2 word (0 to 251), bits 1:0 lane: bits 32l+31 to 32l
+0x4000-0x4FFF   RESIDUAL              RO      bits 11:10 antenna, bits 9:0 tone (0 to 838): the tone word,
+                                              and tones 839 to 1023 return ``cfg_err`` with read data 0
+0x5000-0x53FF   ROOTS                 RO      bits 9:2 word (0 to 251), bits 1:0 lane: bits 32l+31
+                                              to 32l, and words 252 to 255 return ``cfg_err`` with
+                                              read data 0
 0x6000-0x63FF   PROFILE               RO      bits 9:0 bin: 16-bit power in bits 15:0
 ==============  ====================  ======  ============================================================
 
 S marks a per-occasion register. Each is copied to its shadow when an
 occasion starts, and the engine uses only the shadow.
 
-Every per-occasion register keeps only the bits listed. A write of CARRIER
-above 11, or of PASS_LIMIT outside 1 to 4, returns ``cfg_err`` and changes
-nothing. Other registers ignore the bits they do not have. A read of a
+Every per-occasion register keeps only the bits listed. A write whose kept
+bits (CARRIER bits 3:0, PASS_LIMIT bits 2:0) give CARRIER above 11 or
+PASS_LIMIT outside 1 to 4 returns ``cfg_err`` and changes nothing. Other
+registers ignore the bits they do not have. A read of a
 per-occasion register returns the value written, not the shadow. ROOT_COMMIT
 returns ``cfg_err`` with read data 0 when it is read. A write returns read
 data 0.
@@ -100,6 +108,9 @@ Register              Reset value   Meaning
 CONTROL               0             START clear
 IRQ_STATUS            0
 IRQ_ENABLE            0             Interrupt masked
+NOISE_MEAN            0
+ABOVE_COUNT           0
+CANCEL_CYCLES         0
 CARRIER               0
 NEIGHBOR_ENABLE       0             No neighbor slot, so a default occasion needs only slot 2
 NCS                   13
@@ -171,7 +182,9 @@ STATUS.BUSY is high from the start of an occasion until DONE is set. While
 it is high, the windows return ``cfg_err``. After DONE, NOISE_MEAN and the
 PROFILE window hold the own mirror's correlation pass, ABOVE_COUNT holds the
 own mirror's search, CANCEL_CYCLES holds the last cancel pass, and bits 1:0
-of NEIGHBOR_LEFT hold the occasion's neighbor flags.
+of NEIGHBOR_LEFT hold the occasion's neighbor flags. All but NEIGHBOR_LEFT
+hold only until the next occasion starts, which can be the cycle after DONE,
+so leave START clear until you have read them.
 
 Loading roots
 ~~~~~~~~~~~~~

@@ -65,7 +65,9 @@ Value                 Format                   Note
 ====================  =======================  ===============================================
 u, v                  16-bit two's complement  From the residual bank
 θ(n)                  12-bit unsigned          Units of 2π/4096
-c, d                  16-bit two's complement  Full scale 32767
+c, d                  16-bit two's complement  Full scale 32767,
+                                               c = ⌊32767·cos(2πθ/4096) + 0.5⌋ and
+                                               d = ⌊32767·sin(2πθ/4096) + 0.5⌋
 u + v, d − c, c + d   17-bit two's complement  Formed ahead of the multipliers
 k1, k2, k3            32-bit two's complement  Each from two 17x8 partial products
 Sums                  32-bit two's complement  Exact, with half an output LSB (16384) added
