@@ -29,6 +29,7 @@ REBUILD_GAIN = 0x0018
 NOISE_MEAN = 0x0005
 ABOVE_COUNT = 0x0006
 CANCEL_CYCLES = 0x0007
+NEIGHBOR_LEFT = 0x0008
 RESIDUAL = 0x4000
 PROFILE = 0x6000
 
@@ -207,6 +208,10 @@ def build(occasion_case, generator):
     reads = [(NOISE_MEAN, 0xFFFF, result["noise_mean"]), (ABOVE_COUNT, 0x7FF, result["above_count"])]
     if result["cancel_passes"] > 0:
         reads.append((CANCEL_CYCLES, 0xFFFF, canceller.schedule()[1]))
+
+    # no occasion starts before these reads, so the running flags are the last ones
+    flags = result["neighbor_left"]
+    reads.append((NEIGHBOR_LEFT, 0xF, occasion.neighbor_left_register(flags, flags)))
     residual = result["residual"]
     picks = [0, 1, 2, 3, 837, 838]
     while len(picks) < occasion_case.residual_reads:
@@ -248,7 +253,8 @@ def write_case(folder, name, occasions):
                    f"{items['saturated']} saturated tones")
         if result is not None:
             summary += (f", {len(items['records'])} records, noise mean {result['noise_mean']}, "
-                        f"{result['cancel_passes']} cancel passes, {items['clamps']} canceller clamps")
+                        f"{result['cancel_passes']} cancel passes, {items['clamps']} canceller clamps, "
+                        f"neighbor peaks left {result['neighbor_left']:02b}")
         print(summary, flush=True)
         for record, last in items["records"]:
             print(f"  {describe(record, occasion_case.settings)}{' last' if last else ''}")
@@ -293,6 +299,32 @@ def own_many(seed, count, roots=ROOTS_A, neighbors=0, name="own"):
         preambles.append(preamble(roots[0], generator.uniform(0.0, 830.0), NEIGHBOR, generator))
     settings = default_settings(neighbor_enable=1 if neighbors else 0, pass_limit=2 if neighbors > 2 else 1)
     return Occasion(name, preambles, settings, roots=roots, seed=seed)
+
+
+def peaks_left(seed, name, left, kept=(), unsearched=(), neighbor_enable=1, own=4):
+    """Own preambles, and neighbor roots with more peaks than the list of PASS_LIMIT 1 keeps.
+
+    Each root in left has three preambles, one more than the list's two entries,
+    the extra one the weakest. Each root in kept has two, and each root in
+    unsearched has three weaker ones on a slot that the occasion leaves disabled.
+    """
+    generator = random.Random(seed)
+    preambles = []
+    for root in left:
+        for delay, level in zip(generator.sample(range(20, 800, 60), 3), (1.0, 0.85, 0.4)):
+            preambles.append(preamble(root, delay + generator.uniform(0.0, 1.0), NEIGHBOR * level, generator))
+    for root in kept:
+        for delay in generator.sample(range(20, 800, 60), 2):
+            preambles.append(preamble(root, delay + generator.uniform(0.0, 1.0), NEIGHBOR, generator))
+    for root in unsearched:
+        for delay in generator.sample(range(20, 800, 60), 3):
+            preambles.append(preamble(root, delay + generator.uniform(0.0, 1.0), NEIGHBOR * 0.4, generator))
+    for index, window in enumerate(generator.sample(range(1, 62), own)):
+        root = ROOTS_A[2] if index % 2 == 0 else mirror(ROOTS_A[2])
+        delay = own_delay(window, generator.uniform(3.0, 12.0), mirror_root=root != ROOTS_A[2])
+        preambles.append(preamble(root, delay, OWN * 2, generator))
+    settings = default_settings(neighbor_enable=neighbor_enable, pass_limit=1)
+    return Occasion(name, preambles, settings, seed=seed)
 
 
 def case_workload():
@@ -375,7 +407,11 @@ def case_windows():
         preamble(root, delay_of_bin(148.5), OWN * 3, generator),
     ]
     wide_windows = Occasion("wide windows", wide, default_settings(neighbor_enable=0, ncs=119), seed=134)
-    return [own_edges, own_sidelobes, neighbor_edges, wide_windows]
+
+    # peaks left by the neighbor mirror alone, and more on the root of the disabled slot 1
+    mirror_left = peaks_left(135, "peaks left on the mirror, slot 1 disabled", [mirror(ROOTS_A[0])],
+                             kept=[ROOTS_A[0]], unsearched=[ROOTS_A[1]])
+    return [own_edges, own_sidelobes, neighbor_edges, wide_windows, mirror_left]
 
 
 def case_reload():
@@ -417,11 +453,16 @@ def case_core_reset():
     full = own_many(19, 12, name="detection FIFO full")
     middle = own_many(20, 4, neighbors=3, name="cut mid-occasion")
     good = own_many(20, 4, neighbors=3, name="good")
-    return [cut, full, middle, good]
+
+    # neighbor flags set by a finished occasion and by the one that the reset cuts
+    flagged = peaks_left(181, "peaks left", [ROOTS_A[0]])
+    flagged_cut = peaks_left(181, "peaks left, cut after the search", [ROOTS_A[0]])
+    return [cut, full, middle, good, flagged, flagged_cut]
 
 
 def case_cfg_reset():
-    return [own_many(21, 4, neighbors=2, name="register port reset")]
+    both = peaks_left(211, "peaks left on both slots", [ROOTS_A[0], mirror(ROOTS_A[1])], neighbor_enable=3)
+    return [own_many(21, 4, neighbors=2, name="register port reset"), both]
 
 
 def case_backpressure():
@@ -434,7 +475,11 @@ def case_backpressure():
         peaks.append(preamble(ROOTS_A[0], delay, NEIGHBOR * (0.55 + 0.05 * index), generator))
     settings = default_settings(neighbor_enable=1, pass_limit=4)
     full_list = Occasion("full list, PASS_LIMIT 4", peaks, settings, seed=400)
-    return [own_many(22, 12, neighbors=2, name="gaps and backpressure"), full_list]
+
+    # back to back under held backpressure, the first leaving peaks and the second none
+    held = peaks_left(401, "peaks left, records held", [ROOTS_A[0]], own=6)
+    following = own_many(402, 6, neighbors=2, name="started at once, no peaks left")
+    return [own_many(22, 12, neighbors=2, name="gaps and backpressure"), full_list, held, following]
 
 
 def case_saturation():

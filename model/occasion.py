@@ -17,6 +17,9 @@ SLOTS = 3
 # u_detect sends this record, with tlast, for an occasion without a detection
 EMPTY_RECORD = 0
 
+# record bits of the neighbor slots' peaks left in the residual
+NEIGHBOR_LEFT_SHIFT = 59
+
 
 def slot_angles(roots):
     """Stored angles of the three slots, from 252 root words or 3 lists of 839 angles."""
@@ -49,6 +52,16 @@ def own_search(profile, noise_mean, settings, mirror):
     return search.search_own(*arguments), None
 
 
+def mark_record(record, neighbor_left):
+    """A record as sent, with the occasion's neighbor flags in bits 60:59."""
+    return record | (neighbor_left << NEIGHBOR_LEFT_SHIFT)
+
+
+def neighbor_left_register(last, running):
+    """NEIGHBOR_LEFT: the last finished occasion's flags in bits 1:0, the running flags in 3:2."""
+    return (running << 2) | last
+
+
 def run_occasion(tones, roots, settings):
     """Run one occasion as the sequencer does.
 
@@ -60,7 +73,9 @@ def run_occasion(tones, roots, settings):
     The result holds the own records in the order sent, the records as sent
     with their tlast flags (the empty record when there is none), the final
     residual, the last profile and noise mean, the last search's count above
-    threshold, the passes in order, and the cancel passes per neighbor root.
+    threshold, the passes in order, the cancel passes per neighbor root, and
+    the neighbor flags (bit s set when a search of neighbor slot s counted
+    more peaks above threshold than its ranked list kept).
     """
     angles = slot_angles(roots)
     residual = [list(antenna) for antenna in tones]
@@ -70,6 +85,7 @@ def run_occasion(tones, roots, settings):
     profile = None
     noise_mean = None
     above_count = None
+    neighbor_left = 0
 
     # neighbor slots, root then mirror
     for slot in NEIGHBOR_SLOTS:
@@ -83,6 +99,8 @@ def run_occasion(tones, roots, settings):
                                                             settings["pass_limit"])
             passes.append(("search", slot, mirror))
             list_length = len(list_bins)
+            if above_count > list_length:
+                neighbor_left |= 1 << slot
             count = 0
             while list_length > count * params.NPEAK and count < settings["pass_limit"]:
                 outputs = ifft_outputs(residual, angles[slot], mirror, settings["ifft_shift"])
@@ -102,10 +120,12 @@ def run_occasion(tones, roots, settings):
         records += found
         passes.append(("search", OWN_SLOT, mirror))
 
+    # the flags are settled before the first record leaves
     if records:
-        sent = [(record, int(index == len(records) - 1)) for index, record in enumerate(records)]
+        sent = [(mark_record(record, neighbor_left), int(index == len(records) - 1))
+                for index, record in enumerate(records)]
     else:
-        sent = [(EMPTY_RECORD, 1)]
+        sent = [(mark_record(EMPTY_RECORD, neighbor_left), 1)]
 
     return {
         "records": records,
@@ -118,4 +138,5 @@ def run_occasion(tones, roots, settings):
         "passes": passes,
         "cancel_passes_by_root": cancel_passes,
         "cancel_passes": sum(cancel_passes.values()),
+        "neighbor_left": neighbor_left,
     }

@@ -13,7 +13,8 @@ module guava_detect (
   output wire        out_valid,
   input  wire        out_ready,
   output wire [63:0] out_data,
-  output wire        out_last
+  output wire        out_last,
+  input  wire [1:0]  neighbor_left
 );
 
   localparam integer DEPTH = 8;
@@ -145,7 +146,9 @@ module guava_detect (
     end
   endgenerate
 
-  assign out_data = g_entry[0].data;
+  // The search leaves record bits 60:59 at zero. The port carries the running
+  // flags there, which hold still from the first record of an occasion to its end.
+  assign out_data = g_entry[0].data | {3'd0, neighbor_left, 59'd0};
   assign out_last = g_entry[0].last;
 
   // more pending ends than the counter holds would lose an empty record

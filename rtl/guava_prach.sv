@@ -122,6 +122,8 @@ module guava_prach
   wire        canceller_done;
   wire        detect_end;
   wire        detect_idle;
+  wire [1:0]  neighbor_left;
+  wire [1:0]  neighbor_left_last;
 
   // ingest to residual banks
   wire         ingest_write;
@@ -404,7 +406,9 @@ module guava_prach
     .canceller_mirror (canceller_mirror),
     .canceller_done   (canceller_done),
     .detect_end       (detect_end),
-    .detect_idle      (detect_idle)
+    .detect_idle      (detect_idle),
+    .neighbor_left    (neighbor_left),
+    .neighbor_left_last (neighbor_left_last)
   );
 
   guava_detect u_detect (
@@ -420,7 +424,8 @@ module guava_prach
     .out_valid    (m_axis_detection_tvalid),
     .out_ready    (m_axis_detection_tready),
     .out_data     (m_axis_detection_tdata),
-    .out_last     (m_axis_detection_tlast)
+    .out_last     (m_axis_detection_tlast),
+    .neighbor_left (neighbor_left)
   );
 
   guava_registers u_registers (
@@ -456,6 +461,8 @@ module guava_prach
     .noise_mean         (noise_mean),
     .above_count        (above_count),
     .cancel_cycles      (cancel_cycles),
+    .neighbor_left      (neighbor_left),
+    .neighbor_left_last (neighbor_left_last),
     .bank_request       (register_bank_request),
     .bank_select        (register_bank_select),
     .bank_antenna       (register_bank_antenna),

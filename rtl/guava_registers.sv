@@ -36,6 +36,8 @@ module guava_registers (
   input  wire [15:0]  noise_mean,
   input  wire [10:0]  above_count,
   input  wire [15:0]  cancel_cycles,
+  input  wire [1:0]   neighbor_left,
+  input  wire [1:0]   neighbor_left_last,
 
   output reg          bank_request,
   output reg  [1:0]   bank_select,
@@ -158,8 +160,9 @@ module guava_registers (
     {8{group_status}} & low_hit[7:0]
   };
   wire hit_commit = group_roots & low_hit[4];
+  wire hit_neighbor_left = group_status & low_hit[8];
   wire hit_read_only = hit[SELECT_ID] | hit[SELECT_STATUS] | hit[SELECT_NOISE_MEAN] | hit[SELECT_ABOVE_COUNT] |
-                       hit[SELECT_CANCEL_CYCLES];
+                       hit[SELECT_CANCEL_CYCLES] | hit_neighbor_left;
   wire hit_writable = |hit & ~hit_read_only;
 
   // decode the windows
@@ -198,6 +201,8 @@ module guava_registers (
   wire commit_write = request_write & hit_commit & commit_valid;
 
   // read multiplexer
+  // NEIGHBOR_LEFT has no decoded select. Its hit comes from the request address,
+  // which holds still from the request to the result.
   wire [31:0] status_word = {21'd0, slot_in_use, 1'b0, loaded, 1'b0, start, occasion_ready, engine_busy};
   // Each select drives the low half of the word, and its copy the high half,
   // to keep each register's loads within limits.
@@ -218,6 +223,7 @@ module guava_registers (
   wire [31:0] read_ifft_shift = {22'd0, ifft_shift_value};
   wire [31:0] read_power_shift = {27'd0, power_shift_value};
   wire [31:0] read_rebuild_gain = {16'd0, rebuild_gain_value};
+  wire [3:0]  read_neighbor_left = {neighbor_left, neighbor_left_last};
   wire [31:0] plain_read_data;
 
   assign plain_read_data[7:0] =
@@ -238,6 +244,7 @@ module guava_registers (
       ({8{selected[SELECT_IFFT_SHIFT]}} & read_ifft_shift[7:0]) |
       ({8{selected[SELECT_POWER_SHIFT]}} & read_power_shift[7:0]) |
       ({8{selected[SELECT_REBUILD_GAIN]}} & read_rebuild_gain[7:0]) |
+      {4'd0, {4{hit_neighbor_left}} & read_neighbor_left} |
       stage_read_data[7:0];
 
   assign plain_read_data[15:8] =

@@ -42,7 +42,9 @@ module guava_sequencer
   output reg         canceller_mirror,
   input  wire        canceller_done,
   output reg         detect_end,
-  input  wire        detect_idle
+  input  wire        detect_idle,
+  output reg  [1:0]  neighbor_left,
+  output reg  [1:0]  neighbor_left_last
 );
 
   // one-hot states
@@ -232,6 +234,28 @@ module guava_sequencer
         slot_done <= {slot == 2'd2, slot == 2'd1, slot == 2'd0};
       end else begin
         slot_done <= 3'b000;
+      end
+    end
+  end
+
+  // Peaks left in the residual: a neighbor search found more qualifying peaks
+  // than its list keeps. The last finished occasion's flags are kept apart,
+  // because the next occasion can start one cycle after occasion_done.
+  wire peaks_left = search_finish & (above_count > {7'd0, list_length});
+
+  always @(posedge unit_clock) begin
+    if (reset) begin
+      neighbor_left <= 2'b00;
+      neighbor_left_last <= 2'b00;
+    end else begin
+      if (occasion_start) begin
+        neighbor_left <= 2'b00;
+      end else begin
+        neighbor_left <= neighbor_left | {peaks_left & (slot == 2'd1), peaks_left & (slot == 2'd0)};
+      end
+
+      if (occasion_done) begin
+        neighbor_left_last <= neighbor_left;
       end
     end
   end

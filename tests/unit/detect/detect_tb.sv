@@ -10,6 +10,7 @@ module detect_tb;
   reg  [63:0] record_data = 64'd0;
   reg         occasion_end = 1'b0;
   reg         out_ready = 1'b0;
+  reg  [1:0]  neighbor_left = 2'b00;
   wire        record_ready;
   wire        idle;
   wire        out_valid;
@@ -29,7 +30,8 @@ module detect_tb;
     .out_valid    (out_valid),
     .out_ready    (out_ready),
     .out_data     (out_data),
-    .out_last     (out_last)
+    .out_last     (out_last),
+    .neighbor_left (neighbor_left)
   );
 
   localparam integer SEND = 0;
@@ -68,10 +70,23 @@ module detect_tb;
   reg        stalled = 1'b0;
   reg        after_reset = 1'b0;
   reg [64:0] stalled_beat;
+  reg [1:0]  occasion_flags = 2'b00;
+  integer    flagged_records [0:3];
+  integer    flagged_empty [0:3];
+  integer    flags;
 
   task automatic fail(input string message);
     errors = errors + 1;
     $error("cycle %0d, occasion %0d: %s", cycle, occasion, message);
+  endtask
+
+  // The sequencer changes its flags only while the queue is idle, before the
+  // occasion's first record, so an occasion that starts behind queued records
+  // keeps the flags it finds.
+  task automatic apply_flags;
+    if (idle) begin
+      neighbor_left = occasion_flags;
+    end
   endtask
 
   // load the next occasion's header
@@ -86,6 +101,7 @@ module detect_tb;
       end_with_last = words[pointer][24];
       reset_occasion = words[pointer][25];
       drain_first = words[pointer][26];
+      occasion_flags = words[pointer][28:27];
       pointer = pointer + 1 + record_count;
       sent = 0;
       occasion_cycles = 0;
@@ -94,6 +110,7 @@ module detect_tb;
         phase = SETTLE;
         wait_cycles = $urandom % 4;
       end
+      apply_flags();
     end
   endtask
 
@@ -140,8 +157,16 @@ module detect_tb;
     if (out_valid && out_ready) begin
       if (received >= expected_total) begin
         fail($sformatf("extra record %b %h", out_last, out_data));
-      end else if ({out_last, out_data} !== expected[received]) begin
-        fail($sformatf("record %0d: got %b %h expected %h", received, out_last, out_data, expected[received]));
+      end else if ({out_last, out_data} !== (expected[received] | {4'd0, neighbor_left, 59'd0})) begin
+        fail($sformatf("record %0d with flags %b: got %b %h expected %h", received, neighbor_left, out_last,
+                       out_data, expected[received]));
+      end
+      if (received < expected_total) begin
+        if (expected[received] == {1'b1, 64'd0}) begin
+          flagged_empty[neighbor_left] = flagged_empty[neighbor_left] + 1;
+        end else begin
+          flagged_records[neighbor_left] = flagged_records[neighbor_left] + 1;
+        end
       end
       received = received + 1;
       owed = owed - 1;
@@ -205,6 +230,7 @@ module detect_tb;
       end
       DRAIN: begin
         if (idle) begin
+          apply_flags();
           phase = reset_occasion ? QUEUE : SEND;
           wait_cycles = 0;
           occasion_cycles = 0;
@@ -229,6 +255,13 @@ module detect_tb;
     end
     $readmemh({vectors, "/occasions.hex"}, words);
     $readmemh({vectors, "/expected.hex"}, expected);
+    if ($isunknown(words[0]) || $isunknown(expected[0])) begin
+      $fatal(1, "no vectors in %s", vectors);
+    end
+    for (flags = 0; flags < 4; flags = flags + 1) begin
+      flagged_records[flags] = 0;
+      flagged_empty[flags] = 0;
+    end
     // count the beats of every occasion that is not reset
     expected_total = 0;
     while (words[pointer] !== 64'hFFFF_FFFF_FFFF_FFFF) begin
@@ -309,6 +342,15 @@ module detect_tb;
       fail("the queue never refused a record");
     end
     $display("detect: %0d records out, %0d cycles with a record refused", received, refused);
+
+    // every flag value on records and on empty records
+    for (flags = 0; flags < 4; flags = flags + 1) begin
+      $display("detect: flags %b on %0d records and %0d empty records", flags[1:0], flagged_records[flags],
+               flagged_empty[flags]);
+      if (flagged_records[flags] == 0 || flagged_empty[flags] == 0) begin
+        fail($sformatf("flags %b never seen on both kinds of record", flags[1:0]));
+      end
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -18,8 +18,10 @@ READY_LATE = 3
 
 
 class Occasion:
-    def __init__(self, records, source=BACK_TO_BACK, sink=READY_ALWAYS, end_with_last=0, reset=0, drain=0):
+    def __init__(self, records, source=BACK_TO_BACK, sink=READY_ALWAYS, end_with_last=0, reset=0, drain=0,
+                 flags=0):
         self.records = records
+        self.flags = flags
         self.drain = drain
         self.source = source
         self.sink = sink
@@ -32,7 +34,8 @@ class Occasion:
                   | (self.sink << 20)
                   | (self.end_with_last << 24)
                   | (self.reset << 25)
-                  | (self.drain << 26))
+                  | (self.drain << 26)
+                  | (self.flags << 27))
         return [header] + self.records
 
     def stream(self):
@@ -89,6 +92,10 @@ def occasions(generator):
                              source=generator.randint(0, 1),
                              sink=generator.randint(0, 2),
                              end_with_last=int(count > 0 and generator.random() < 0.2)))
+
+    # Neighbor flags, which the testbench ORs into bits 60:59 of what leaves the queue.
+    for index, occasion in enumerate(plan):
+        occasion.flags = index % 4 if index < 20 else generator.randint(0, 3)
     return plan
 
 

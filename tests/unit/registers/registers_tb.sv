@@ -16,6 +16,7 @@ module registers_tb;
   localparam [15:0] NOISE_MEAN = 16'h0005;
   localparam [15:0] ABOVE_COUNT = 16'h0006;
   localparam [15:0] CANCEL_CYCLES = 16'h0007;
+  localparam [15:0] NEIGHBOR_LEFT = 16'h0008;
   localparam [15:0] CARRIER = 16'h0010;
   localparam [15:0] PASS_LIMIT = 16'h0015;
   localparam [15:0] ROOT_STAGE0 = 16'h0020;
@@ -58,6 +59,9 @@ module registers_tb;
   reg  [15:0] noise_mean = 16'h1234;
   reg  [10:0] above_count = 11'd77;
   reg  [15:0] cancel_cycles = 16'd901;
+  reg  [1:0]  neighbor_left = 2'b00;
+  reg  [1:0]  neighbor_left_last = 2'b00;
+  reg  [1:0]  neighbor_set = 2'b00;
 
   wire         bank_request;
   wire [1:0]   bank_select;
@@ -102,6 +106,8 @@ module registers_tb;
     .noise_mean         (noise_mean),
     .above_count        (above_count),
     .cancel_cycles      (cancel_cycles),
+    .neighbor_left      (neighbor_left),
+    .neighbor_left_last (neighbor_left_last),
     .bank_request       (bank_request),
     .bank_select        (bank_select),
     .bank_antenna       (bank_antenna),
@@ -112,6 +118,23 @@ module registers_tb;
     .bank_read_valid    (bank_read_valid),
     .bank_read_data     (bank_read_data)
   );
+
+  // neighbor flags as the sequencer keeps them
+  always @(posedge clock) begin
+    if (reset) begin
+      neighbor_left <= 2'b00;
+      neighbor_left_last <= 2'b00;
+    end else begin
+      if (occasion_start) begin
+        neighbor_left <= 2'b00;
+      end else begin
+        neighbor_left <= neighbor_left | neighbor_set;
+      end
+      if (occasion_done) begin
+        neighbor_left_last <= neighbor_left;
+      end
+    end
+  end
 
   // engine traffic that competes for the banks
   reg          ingest_write = 1'b0;
@@ -321,6 +344,109 @@ module registers_tb;
     write_check(ROOT_COMMIT, (slot << 8) | index, expect_error);
   endtask
 
+  // read NEIGHBOR_LEFT with an occasion event in the access's perform cycle, or a cycle either side
+  task automatic neighbor_event_read(input integer which, input integer offset, input reg [3:0] expected);
+    @(negedge clock);
+    access_write = 1'b0;
+    access_address = NEIGHBOR_LEFT;
+    access_request = 1'b1;
+    fork
+      begin
+        repeat (WRITE_CYCLE + offset) @(negedge clock);
+        if (which == 0) begin
+          occasion_start = 1'b1;
+        end else begin
+          occasion_done = 1'b1;
+        end
+        @(negedge clock);
+        occasion_start = 1'b0;
+        occasion_done = 1'b0;
+      end
+      begin
+        @(negedge clock);
+        access_request = 1'b0;
+        while (!access_done) @(negedge clock);
+        read_value = access_read_data;
+        read_error = access_error;
+      end
+    join
+    if (read_error || read_value !== {28'd0, expected}) begin
+      fail($sformatf("NEIGHBOR_LEFT read with occasion %s at offset %0d: %h error %b, expected %h",
+                     which == 0 ? "start" : "done", offset, read_value, read_error, expected));
+    end
+  endtask
+
+  task automatic neighbor_flags_check;
+    reg [3:0] value;
+    integer   flags;
+    integer   which;
+    integer   offset;
+
+    // every value of the running and the last flags
+    for (flags = 0; flags < 16; flags = flags + 1) begin
+      value = flags;
+      @(negedge clock);
+      neighbor_left = value[3:2];
+      neighbor_left_last = value[1:0];
+      read_check(NEIGHBOR_LEFT, {28'd0, value}, 1'b0);
+    end
+
+    // other registers with every flag set
+    read_check(ID, 32'h4750_0001, 1'b0);
+    read_check(CONTROL, 32'd0, 1'b0);
+    read_check(STATUS, 32'd0, 1'b0);
+    read_check(NOISE_MEAN, 32'h1234, 1'b0);
+    read_check(ABOVE_COUNT, 32'd77, 1'b0);
+    read_check(CANCEL_CYCLES, 32'd901, 1'b0);
+    read_check(16'h0009, 32'd0, 1'b1);
+    read_check(16'h0028, 32'd0, 1'b1);
+    read_check(PASS_LIMIT, {29'd0, pass_limit}, 1'b0);
+
+    // a write is refused and leaves the flags
+    write_check(NEIGHBOR_LEFT, 32'd0, 1'b1);
+    read_check(NEIGHBOR_LEFT, 32'hf, 1'b0);
+
+    // set, copy at the occasion end, clear at the next start
+    @(negedge clock);
+    neighbor_left = 2'b00;
+    neighbor_left_last = 2'b00;
+    read_check(NEIGHBOR_LEFT, 32'h0, 1'b0);
+    @(negedge clock);
+    neighbor_set = 2'b01;
+    @(negedge clock);
+    neighbor_set = 2'b00;
+    read_check(NEIGHBOR_LEFT, 32'h4, 1'b0);
+    pulse(1);
+    read_check(NEIGHBOR_LEFT, 32'h5, 1'b0);
+    pulse(0);
+    read_check(NEIGHBOR_LEFT, 32'h1, 1'b0);
+    @(negedge clock);
+    neighbor_set = 2'b10;
+    @(negedge clock);
+    neighbor_set = 2'b00;
+    read_check(NEIGHBOR_LEFT, 32'h9, 1'b0);
+    pulse(1);
+    read_check(NEIGHBOR_LEFT, 32'ha, 1'b0);
+
+    // The value is taken in the perform cycle, so an event in that cycle is not yet seen.
+    for (which = 0; which < 2; which = which + 1) begin
+      for (offset = -1; offset <= 1; offset = offset + 1) begin
+        @(negedge clock);
+        neighbor_left = 2'b10;
+        neighbor_left_last = 2'b01;
+        if (offset < 0) begin
+          value = (which == 0) ? 4'b0001 : 4'b1010;
+        end else begin
+          value = 4'b1001;
+        end
+        neighbor_event_read(which, offset, value);
+      end
+    end
+    pulse(0);
+    pulse(1);
+    read_check(NEIGHBOR_LEFT, 32'h0, 1'b0);
+  endtask
+
   reg [127:0] word;
   reg [127:0] roots_copy [0:255];
   reg [31:0]  settings [0:8];
@@ -364,6 +490,7 @@ module registers_tb;
     read_check(NOISE_MEAN, 32'h1234, 1'b0);
     read_check(ABOVE_COUNT, 32'd77, 1'b0);
     read_check(CANCEL_CYCLES, 32'd901, 1'b0);
+    read_check(NEIGHBOR_LEFT, 32'd0, 1'b0);
     for (index = 0; index < 9; index = index + 1) begin
       read_check(CARRIER + index, defaults[index], 1'b0);
     end
@@ -373,7 +500,8 @@ module registers_tb;
     end
 
     $display("registers: errors");
-    read_check(16'h0008, 32'd0, 1'b1);
+    read_check(16'h0009, 32'd0, 1'b1);
+    read_check(16'h000f, 32'd0, 1'b1);
     read_check(16'h0019, 32'd0, 1'b1);
     read_check(16'h0025, 32'd0, 1'b1);
     read_check(16'h0040, 32'd0, 1'b1);
@@ -385,6 +513,8 @@ module registers_tb;
     write_check(ID, 32'd1, 1'b1);
     write_check(STATUS, 32'd1, 1'b1);
     write_check(NOISE_MEAN, 32'd1, 1'b1);
+    write_check(NEIGHBOR_LEFT, 32'hffff_ffff, 1'b1);
+    write_check(16'h0009, 32'd1, 1'b1);
     write_check(RESIDUAL, 32'd1, 1'b1);
     write_check(ROOTS, 32'd1, 1'b1);
     write_check(PROFILE, 32'd1, 1'b1);
@@ -613,6 +743,9 @@ module registers_tb;
     occasion_ready = 1'b1;
     read_check(STATUS, 32'd2, 1'b0);
     occasion_ready = 1'b0;
+
+    $display("registers: NEIGHBOR_LEFT");
+    neighbor_flags_check();
 
     $display("registers: reset restores every register");
     write_check(CONTROL, 32'd1, 1'b0);

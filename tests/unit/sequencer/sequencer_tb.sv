@@ -48,6 +48,8 @@ module sequencer_tb;
   reg         canceller_done = 1'b0;
   wire        detect_end;
   reg         detect_idle = 1'b1;
+  wire [1:0]  neighbor_left;
+  wire [1:0]  neighbor_left_last;
 
   guava_sequencer dut (
     .clock            (clock),
@@ -87,7 +89,9 @@ module sequencer_tb;
     .canceller_mirror (canceller_mirror),
     .canceller_done   (canceller_done),
     .detect_end       (detect_end),
-    .detect_idle      (detect_idle)
+    .detect_idle      (detect_idle),
+    .neighbor_left    (neighbor_left),
+    .neighbor_left_last (neighbor_left_last)
   );
 
   integer errors = 0;
@@ -100,6 +104,7 @@ module sequencer_tb;
   reg [3:0] lengths [0:3];
   integer   search_index = 0;
   integer   load_delay [0:2];
+  reg       force_left = 1'b0;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -132,6 +137,20 @@ module sequencer_tb;
     end
   end
 
+  // Peak count at a search's done: equal to the list length, above it by one,
+  // below it, far above it with low bits under it, or anywhere above it.
+  function automatic [10:0] draw_above(input reg [3:0] length);
+    integer choice;
+    choice = force_left ? 3 : $urandom % 8;
+    case (choice)
+      3: draw_above = {7'd0, length} + 11'd1 + 11'($urandom % 100);
+      4: draw_above = (length == 4'd0) ? 11'd0 : {7'd0, length} - 11'd1;
+      5: draw_above = 11'(16 * (1 + $urandom % 100)) + 11'($urandom % (length + 1));
+      6: draw_above = {7'd0, length} + 11'd1;
+      default: draw_above = {7'd0, length};
+    endcase
+  endfunction
+
   // unit models with random latencies
   integer rotator_count = -1;
   integer power_count = -1;
@@ -144,6 +163,8 @@ module sequencer_tb;
   reg [1:0] held_search_slot;
   reg       held_search_mirror;
   reg       held_search_neighbor;
+  reg       search_real = 1'b0;
+  reg [3:0] drawn_length;
   reg [1:0] held_capture_pass;
   reg [1:0] held_canceller_slot;
   reg       held_canceller_mirror;
@@ -196,9 +217,17 @@ module sequencer_tb;
       held_search_neighbor = search_neighbor;
     end else if (search_count == 0) begin
       search_done <= 1'b1;
+      search_real <= 1'b1;
       search_count = -1;
-      list_length <= search_neighbor ? lengths[search_index % 4] : 4'd0;
+      drawn_length = search_neighbor ? lengths[search_index % 4] : 4'd0;
+      list_length <= drawn_length;
+      above_count <= search_neighbor ? draw_above(drawn_length) : 11'd1 + 11'($urandom % 2047);
       search_index = search_index + 1;
+    end else if (search_count < 0 && (rotator_count > 0 || canceller_count > 0) && $urandom % 16 == 0) begin
+      // A done outside a search, with more peaks than the list holds, must leave the flags alone.
+      search_done <= 1'b1;
+      search_real <= 1'b0;
+      above_count <= 11'd1000;
     end else if (search_count > 0) begin
       search_count = search_count - 1;
       if (search_slot !== held_search_slot || search_mirror !== held_search_mirror ||
@@ -249,6 +278,68 @@ module sequencer_tb;
       detect_count = -1;
     end else if (detect_count > 0) begin
       detect_count = detect_count - 1;
+    end
+  end
+
+  // neighbor flags as the sequencer must keep them
+  reg [1:0] model_left = 2'b00;
+  reg [1:0] model_last = 2'b00;
+  integer   flag_mismatches = 0;
+  integer   sets [0:3];
+  integer   equal_clear = 0;
+  integer   wide_clear = 0;
+  integer   below_clear = 0;
+  integer   own_above = 0;
+  integer   stray_clear = 0;
+  integer   start_clears = 0;
+  integer   lasts [0:3];
+
+  initial begin
+    for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
+      sets[slot_index] = 0;
+      lasts[slot_index] = 0;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (reset) begin
+      model_left <= 2'b00;
+      model_last <= 2'b00;
+    end else begin
+      if (occasion_start) begin
+        model_left <= 2'b00;
+        start_clears = start_clears + (model_left != 2'b00);
+      end else if (search_done && search_real && held_search_slot != 2'd2) begin
+        if (above_count > {7'd0, list_length}) begin
+          model_left[held_search_slot] <= 1'b1;
+          if (!model_left[held_search_slot]) begin
+            sets[2 * held_search_slot + held_search_mirror] = sets[2 * held_search_slot + held_search_mirror] + 1;
+            wide_clear = wide_clear + (above_count >= 16 && above_count[3:0] <= list_length);
+          end
+        end else if (!model_left[held_search_slot]) begin
+          equal_clear = equal_clear + (above_count == {7'd0, list_length});
+          below_clear = below_clear + (above_count < {7'd0, list_length});
+        end
+      end else if (search_done && search_real) begin
+        own_above = own_above + (above_count > {7'd0, list_length});
+      end else if (search_done) begin
+        stray_clear = stray_clear + (model_left != 2'b11);
+      end
+      if (occasion_done) begin
+        model_last <= model_left;
+        lasts[model_left] = lasts[model_left] + 1;
+      end
+    end
+  end
+
+  // compare the flags in every cycle
+  always @(negedge clock) begin
+    if (neighbor_left !== model_left || neighbor_left_last !== model_last) begin
+      flag_mismatches = flag_mismatches + 1;
+      if (flag_mismatches <= 5) begin
+        fail($sformatf("neighbor flags %b, last %b, expected %b, last %b", neighbor_left, neighbor_left_last,
+                       model_left, model_last));
+      end
     end
   end
 
@@ -366,6 +457,7 @@ module sequencer_tb;
     for (occasion = 0; occasion < OCCASIONS; occasion = occasion + 1) begin
       next_neighbor_enable = occasion % 4;
       next_pass_limit = 1 + (occasion / 4) % 4;
+      force_left = (occasion == OCCASIONS - 1);
       for (root = 0; root < 4; root = root + 1) begin
         lengths[root] = $urandom % (LIST_DEPTH + 1);
       end
@@ -413,11 +505,15 @@ module sequencer_tb;
     $display("sequencer: reset in the middle of an occasion");
     next_neighbor_enable = 2'b11;
     next_pass_limit = 3'd4;
+    force_left = 1'b1;
     @(negedge clock);
     slot_loaded = 3'b111;
     occasion_ready = 1'b1;
     start_pending = 1'b1;
     repeat (400) @(negedge clock);
+    if (neighbor_left == 2'b00 || neighbor_left_last == 2'b00) begin
+      fail($sformatf("reset test needs flags set, running %b, last %b", neighbor_left, neighbor_left_last));
+    end
     reset = 1'b1;
     occasion_ready = 1'b0;
     start_pending = 1'b0;
@@ -427,11 +523,28 @@ module sequencer_tb;
     if (engine_busy || slot_in_use != 3'b000 || residual_owner != 2'd0 || rotator_start || search_start) begin
       fail("sequencer not idle after reset");
     end
+    if (neighbor_left != 2'b00 || neighbor_left_last != 2'b00) begin
+      fail("neighbor flags not cleared by reset");
+    end
     repeat (200) @(negedge clock);
     if (engine_busy) begin
       fail("occasion started after reset without START");
     end
     seen.delete();
+
+    // report and check the flag cases seen
+    $display("sequencer: flag sets from slot 0 root %0d, mirror %0d, slot 1 root %0d, mirror %0d", sets[0], sets[1],
+             sets[2], sets[3]);
+    $display("sequencer: no set on equal %0d, below %0d, own slot %0d, done outside a search %0d", equal_clear,
+             below_clear, own_above, stray_clear);
+    $display("sequencer: sets with low bits under the length %0d, clears at the start %0d", wide_clear, start_clears);
+    $display("sequencer: last flags 00 %0d, 01 %0d, 10 %0d, 11 %0d, %0d flag mismatches", lasts[0], lasts[1], lasts[2],
+             lasts[3], flag_mismatches);
+    if (sets[0] == 0 || sets[1] == 0 || sets[2] == 0 || sets[3] == 0 || equal_clear == 0 || below_clear == 0 ||
+        own_above == 0 || stray_clear == 0 || wide_clear == 0 || start_clears == 0 || lasts[1] == 0 ||
+        lasts[2] == 0 || lasts[3] == 0) begin
+      fail("a neighbor flag case was never seen");
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
