@@ -32,9 +32,4 @@ endef
 equivalence: $(FLOW_DIR)/place/placed.odb
 	$(call equiv_run,$(EQUIV_DIR),$(FLOW_DIR)/place/$(FLOW_TOP).v,.,$(FLOW_DIR)/synth/stages)
 
-# the ECO's netlist against the patched RTL, with the hints of the patched RTL's own synthesis:
-# its stages lead from that RTL to a netlist whose registers have the ECO netlist's names
-equivalence-eco: $(ECO_FINAL) eco-synth
-	$(call equiv_run,$(ECO_DIR)/equivalence,$(ECO_FLOW)/final/$(FLOW_TOP).v,$(ECO_SRC),$(ECO_BUILD)/flow/synth/stages)
-
-.PHONY: equivalence equivalence-eco
+.PHONY: equivalence

@@ -11,6 +11,12 @@ FLOW_SYNTHESIZE = env SYNTH_TOP=$(FLOW_TOP) SYNTH_OUT=$(abspath $(FLOW_DIR)/synt
   SYNTH_COPY_FANOUT=$(SYNTH_COPY_FANOUT) \
   $(SYNTHESIS) tools/synth.tcl
 
+# The elaborated word-level stage of synthesis as JSON, for the stage-slack check
+# The synthesis tool's JSON writer refuses that stage as no plain netlist (UTIL-010), so Yosys
+# reads it, with the word-level cells taken as its own.
+FLOW_WORDS_JSON = env TMPDIR=/tmp yosys -q -p "read_verilog -icells $(abspath $(FLOW_DIR)/synth/stages/read.v); \
+  hierarchy -top $(FLOW_TOP); write_json $(abspath $(FLOW_DIR)/synth/words.json)"
+
 # Synthesis effort and the price of leakage, which holds the SLVT share down
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
