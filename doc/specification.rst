@@ -67,33 +67,44 @@ After routing, every register stage of ``u_rotator``, ``u_ifft`` and
 0 to 250 ps of worst setup slack at the SS corner. Index copies, valid bits,
 selects and plain delay registers are outside this target.
 
-The stage-slack check takes the registers named ``stage<N>_`` in the three
-units, and the ``value`` registers of the sine and cosine table columns,
-which hold the table's output one stage after its index (stage 2). It groups them by unit, hierarchical path without generate indices,
-and stage number, so the lanes of one stage form one group. For each data
-pin it traces the fan-in cone on the routed netlist back to the previous
-register rank and sorts the cells of the cone by library cell:
+The stage-slack check takes every register of the three units and decides
+from its fan-in cone whether it holds such logic. It reads the cones in the
+elaborated word-level netlist of synthesis, where adders, multipliers and
+tables are still whole operators, and walks each register bit back to the
+previous registers, memories and ports. An operator is held when its result
+reaches the register as data. An operator that only feeds a compare, or the
+control input of a select, decides and is not held.
 
-============  =============================================================  ==========
-Role          ASAP7 cells                                                    Counted
-============  =============================================================  ==========
-Adder         FA, HA, MAJ, MAJI, XOR2, XNOR2                                 yes
-Logic         AND, OR, NAND, NOR, AO, OA, AOI, OAI, A2O1A1I, A2O1A1O1I,      yes
-              O2A1O1I
-Buffer        BUF, INV, CKINVDC, HB                                          no
-Constant      TIEHI, TIELO                                                   no
-Cone start    flops, latches, clock gates, memories and input ports          as inputs
-============  =============================================================  ==========
+==========  ==============================================================  ======
+Operator    Word-level cells                                                Judged
+==========  ==============================================================  ======
+Multiplier  Products                                                        yes
+Adder       Sums, differences and negations                                 yes
+Table       A select or a shift of constant data by a variable index        yes
+Compare     Equality and magnitude compares, reductions                     no
+Select      Multiplexers, selects and shifts of variable data               no
+Logic       AND, OR, XOR, XNOR and NOT on words                             no
+==========  ==============================================================  ======
 
-A group holds arithmetic when one of its cones contains four or more adder
-cells. Otherwise it holds a table when one of its cones decodes six or more
-inputs through at least as many logic cells. The address bits of a table
-reconverge across its decode, whereas a select or a one-hot mux needs fewer
-cells than it has inputs. Only arithmetic and table groups are held to the
-window. The check fails when it finds no stage register or no group to
-judge, when the setup slack of an endpoint can't be read, when a cone
-reaches a cell or an undriven net that it can't classify, and when a judged
-group lies outside the window.
+An index step is an adder that adds a constant to the value of one register,
+such as a counter's increment or a fold of an angle. A register whose held
+arithmetic is index steps alone is an index register and is not judged: a
+counter, which steps its own value and may load others, or a copy of a next
+index, which steps another register and holds no table. Every other register
+that holds a multiplier, an adder or a table is judged. Index copies, valid
+bits, selects and plain delay registers hold none of these and are not
+judged.
+
+The check groups the registers by unit, hierarchical path without generate
+or bit indices, and register name, and joins the registers named
+``stage<N>_`` in one path into the group of stage N, so the lanes of one
+stage form one group. Within a group, the judged registers and the others
+form separate lines, and a judged line takes the worst setup slack of its
+registers. The report lists every group with its class. A register whose
+input is a constant has no timed path and is listed apart. The check fails
+when it finds no register or no group to judge, when a register of the
+units is missing from the cone list, when the setup slack of an endpoint
+can't be read, and when a judged group lies outside the window.
 
 Units
 -----

@@ -55,6 +55,20 @@ $(FLOW_NETLIST): $(FLOW_DIR)/synth.key
 	@if [ -n "$(FLOW_MISSING)" ]; then echo "flow: stand-ins used for $(FLOW_MISSING)" | tee $(@D)/stand_ins.txt; \
 	  else rm -f $(@D)/stand_ins.txt; fi
 
+# Operators in each register's fan-in cone, from the elaborated netlist of synthesis, for the
+# stage-slack check
+FLOW_CONES := $(FLOW_DIR)/synth/register_cones.tsv
+
+$(FLOW_DIR)/synth/words.json: $(FLOW_NETLIST)
+	$(call flow_run,words,$(FLOW_WORDS_JSON))
+
+$(FLOW_CONES): $(FLOW_DIR)/synth/words.json scripts/register_cones.py
+	$(call flow_run,register_cones,$(PYTHON) scripts/register_cones.py --netlist $< --top $(FLOW_TOP) --out $@)
+
+register-cones: $(FLOW_CONES)
+
+.PHONY: register-cones
+
 # Floorplan, with macros, pins, taps and the supply grid
 $(FLOW_DIR)/floorplan.key: FORCE | $(FLOW_NETLIST)
 	$(call flow_key,$(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC),cell_area=$(FLOW_CELL_AREA))
@@ -127,14 +141,14 @@ flow-early: $(FLOW_DIR)/place/placed.odb
 # Cells and macros may fill 56% to 60% of the core here, to leave room for the clock tree and hold buffers.
 FLOW_PLACED_UTILIZATION ?= 0.555 0.60
 
-flow-checks: $(FLOW_DIR)/place/placed.odb
+flow-checks: $(FLOW_DIR)/place/placed.odb $(FLOW_CONES)
 	@rm -f $(FLOW_DIR)/place/failed_checks.txt
 	$(call flow_check,utilization,$(FLOW_PLACED_DEF),FLOW_UTILIZATION="$(FLOW_PLACED_UTILIZATION)")
 	$(call flow_check,region_density,$(FLOW_PLACED_DEF))
 	$(call flow_check,slvt_share,$(FLOW_PLACED_DEF))
 	$(call flow_check,register_fanout,$(FLOW_PLACED_DEF))
 	$(call flow_check,unit_slack,$(FLOW_PLACED_DEF),FLOW_REPORT=$(abspath $(FLOW_DIR)/place/unit_slack.txt))
-	$(call flow_check,stage_slack,$(FLOW_PLACED_DEF),FLOW_REPORT=$(abspath $(FLOW_DIR)/place/stage_slack.txt))
+	$(call flow_check,stage_slack,$(FLOW_PLACED_DEF),FLOW_CONES=$(abspath $(FLOW_CONES)) FLOW_REPORT=$(abspath $(FLOW_DIR)/place/stage_slack.txt))
 	@if [ -s $(FLOW_DIR)/place/failed_checks.txt ]; then \
 	  echo "flow: failed $$(tr '\n' ' ' < $(FLOW_DIR)/place/failed_checks.txt)"; exit 1; fi
 
@@ -231,12 +245,12 @@ define flow_clock_report
 	@grep -E "^ +FAIL|^[a-z][a-z ]*: " $(FLOW_DIR)/final/clock_report_$(1).log || tail -n 5 $(FLOW_DIR)/final/clock_report_$(1).log
 endef
 
-flow-final-checks: $(FLOW_HANDOFF_SPEF)
+flow-final-checks: $(FLOW_HANDOFF_SPEF) $(FLOW_CONES)
 	@rm -f $(FLOW_DIR)/final/failed_checks.txt
 	$(call flow_check,utilization,$(FLOW_FINAL_DEF),FLOW_UTILIZATION="$(FLOW_FINAL_UTILIZATION)")
 	$(call flow_check,slvt_share,$(FLOW_FINAL_DEF))
 	$(call flow_check,register_fanout,$(FLOW_FINAL_DEF))
-	$(call flow_check,stage_slack,$(FLOW_FINAL_DEF),FLOW_SPEF=$(abspath $(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef) FLOW_REPORT=$(abspath $(FLOW_DIR)/final/stage_slack.txt))
+	$(call flow_check,stage_slack,$(FLOW_FINAL_DEF),FLOW_CONES=$(abspath $(FLOW_CONES)) FLOW_SPEF=$(abspath $(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef) FLOW_REPORT=$(abspath $(FLOW_DIR)/final/stage_slack.txt))
 	$(call flow_clock_report,slow,$(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef)
 	$(call flow_clock_report,typical,$(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef)
 	$(call flow_clock_report,fast,$(FLOW_HANDOFF)/$(FLOW_TOP)_fast.spef)
@@ -246,12 +260,12 @@ flow-final-checks: $(FLOW_HANDOFF_SPEF)
 .PHONY: flow-final-checks
 
 # Stage-slack check on a window narrowed to 0 to 100 ps, which must fail
-flow-stage-slack-test: $(FLOW_HANDOFF_SPEF)
+flow-stage-slack-test: $(FLOW_HANDOFF_SPEF) $(FLOW_CONES)
 	@echo "flow: stage-slack check on a narrowed window, expected to fail"
-	@FLOW_DEF=$(abspath $(FLOW_FINAL_DEF)) FLOW_SPEF=$(abspath $(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef) \
+	@FLOW_DEF=$(abspath $(FLOW_FINAL_DEF)) FLOW_CONES=$(abspath $(FLOW_CONES)) FLOW_SPEF=$(abspath $(FLOW_HANDOFF)/$(FLOW_TOP)_slow.spef) \
 	  FLOW_STAGE_WINDOW="0 100" FLOW_REPORT=$(abspath $(FLOW_DIR)/final/stage_slack_narrow.txt) \
 	  $(FLOW_OPENROAD) scripts/stage_slack.tcl > $(FLOW_DIR)/final/stage_slack_narrow.log 2>&1; test $$? -ne 0
-	@grep -E "FAIL +[0-9]+ of [0-9]+ judged stages lie outside 0 to 100 ps" $(FLOW_DIR)/final/stage_slack_narrow.log
+	@grep -E "FAIL +[0-9]+ of [0-9]+ judged register groups lie outside 0 to 100 ps" $(FLOW_DIR)/final/stage_slack_narrow.log
 
 .PHONY: flow-stage-slack-test
 

@@ -16,9 +16,25 @@ if {[llength $window] != 2 || ![string is double -strict [lindex $window 0]] \
 }
 lassign $window low high
 
-# Cone rule
-set adder_minimum 4
-set table_inputs 6
+# Read what each register's fan-in cone holds, from the elaborated netlist of synthesis
+# Each line gives a register bit, the operators held, those behind a decision, and whether it is an
+# index register.
+if {![info exists ::env(FLOW_CONES)] || ![file exists $::env(FLOW_CONES)]} {
+  error "stage slack: no cone list: FLOW_CONES names no file"
+}
+set cones [dict create]
+set file [open $::env(FLOW_CONES)]
+while {[gets $file line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign [split $line \t] register held decided index
+  dict set cones $register [list [split $held ,] $index]
+}
+close $file
+if {[dict size $cones] == 0} {
+  error "stage slack: the cone list $::env(FLOW_CONES) names no register"
+}
 
 # Name the role of a library cell in a fan-in cone
 proc cell_role {master} {
@@ -72,7 +88,7 @@ proc net_source {net} {
   return $source
 }
 
-# Count the adder cells, logic cells and inputs of one data pin's cone
+# Count the adder cells, logic cells and inputs of one data pin's cone, to tell a constant input
 proc cone_counts {iterm} {
   set counts [dict create adder 0 logic 0 buffer 0]
   set inputs {}
@@ -107,32 +123,64 @@ proc cone_counts {iterm} {
   list [dict get $counts adder] [dict get $counts logic] [dict size $inputs] $problems
 }
 
-# Group the stage registers' data pins by unit, path and stage
-# Generate indices are dropped from the path, so that the lanes of one stage form one group.
+# Group every register of the three units by unit, path and register
+# Generate indices and bit indices are dropped, so that the lanes and bits of one register form one
+# group, and the registers named stage<N>_ in one path form the group of stage N. Within a group,
+# the registers that hold arithmetic or a table are judged apart from the rest.
 set groups {}
 set pins 0
+set unplaced {}
 set unparsed {}
 set constants {}
 foreach pin [get_pins */D] {
   set name [get_full_name $pin]
-  # Take the sine and cosine table columns too, which register the table's output one stage
-  # after the index without a stage name
-  if {[regexp {^(u_[a-z]+)\.(.*\.u_(?:sine|cosine)\.)value\$} $name -> unit path]} {
-    set stage 2
-  } elseif {![regexp {^(u_[a-z]+)\.(.*?)stage([0-9]+)_([A-Za-z0-9_]+)} $name -> unit path stage signal]} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[cell_role [$inst getMaster]] ne "start"} {
     continue
   }
-  if {$unit ni $units} {
+  if {![regexp {^(u_[a-z]+)\.} $name -> unit] || $unit ni $units} {
     continue
   }
-  regsub -all {\\?\[[0-9]+\\?\]} $path {} path
-  set key [list $unit [string trimright $path .] $stage]
+
+  # Find the register bit in the cone list
+  set bit [string map {\\ {}} [$inst getName]]
+  regsub {\$_.*$} $bit {} bit
+  if {![dict exists $cones $bit]} {
+    lappend unplaced $name
+    continue
+  }
+  lassign [dict get $cones $bit] held index
+  if {$index eq "index"} {
+    set class index
+  } elseif {"multiplier" in $held} {
+    set class multiplier
+  } elseif {"adder" in $held} {
+    set class adder
+  } elseif {"table" in $held} {
+    set class table
+  } else {
+    set class none
+  }
+
+  # Name the group
+  set register [string range $bit [string length $unit.] end]
+  regsub -all {\[[0-9]+\]} $register {} register
+  if {[regexp {^(.*?)stage([0-9]+)_} $register -> path stage]} {
+    set group stage$stage
+  } elseif {![regexp {^(.*\.)?([A-Za-z][A-Za-z0-9_]*)$} $register -> path group]} {
+    set path ""
+    set group $register
+  }
+  set judged [expr {$class in {multiplier adder table}}]
+  set key [list $unit [string trimright $path .] $group $judged]
+
   # Take an infinite slack as no timed path, because Tcl reads the timer's INF as a number
   # A table bit that is the same for every index is a constant, so its register has no timed
   # path and is listed apart. Any other endpoint without a slack fails the check.
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack] || abs($slack) >= 1e6} {
-    lassign [cone_counts [sta::sta_to_db_pin $pin]] cone_adders cone_logic cone_inputs cone_problems
+    lassign [cone_counts $iterm] cone_adders cone_logic cone_inputs cone_problems
     if {$cone_inputs == 0 && [llength $cone_problems] == 0} {
       lappend constants $name
     } else {
@@ -140,65 +188,44 @@ foreach pin [get_pins */D] {
     }
     continue
   }
-  dict lappend groups $key [list $slack $name [sta::sta_to_db_pin $pin]]
+  dict lappend groups $key [list $slack $name $class]
   incr pins
 }
 if {$pins == 0} {
-  error "stage slack: no stage registers found in $units"
+  error "stage slack: no registers found in $units"
 }
-puts "stage slack: [dict size $groups] stages, $pins endpoints, walking their fan-in cones"
+puts "stage slack: [dict size $groups] register groups, $pins endpoints"
 
-# Classify each group by its richest cone
-# A cone with at least adder_minimum adder cells is arithmetic. A cone that decodes at least
-# table_inputs inputs through at least as many logic cells is a table, because the address bits
-# of a table reconverge, while a select or one-hot mux needs fewer cells than it has inputs.
+# Take each group's worst slack and richest class
+set rank {none 0 index 1 table 2 adder 3 multiplier 4}
 set results {}
-set problems {}
 foreach key [dict keys $groups] {
   set worst {}
-  set adders 0
-  set gates 0
-  set inputs 0
-  set table 0
+  set class none
   foreach end [dict get $groups $key] {
-    lassign $end slack name iterm
-    lassign [cone_counts $iterm] cone_adders cone_logic cone_inputs cone_problems
-    foreach problem $cone_problems {
-      dict set problems $problem $name
-    }
-    set adders [expr {max($adders, $cone_adders)}]
-    set gates [expr {max($gates, $cone_logic)}]
-    set inputs [expr {max($inputs, $cone_inputs)}]
-    if {$cone_inputs >= $table_inputs && $cone_logic >= $cone_inputs} {
-      set table 1
+    lassign $end slack name end_class
+    if {[dict get $rank $end_class] > [dict get $rank $class]} {
+      set class $end_class
     }
     if {$worst eq "" || $slack < [lindex $worst 0]} {
       set worst [list $slack $name]
     }
   }
-  if {$adders >= $adder_minimum} {
-    set class arithmetic
-  } elseif {$table} {
-    set class table
-  } else {
-    set class none
-  }
-  dict set results $key [list {*}$worst [llength [dict get $groups $key]] $class $adders $gates $inputs]
+  dict set results $key [list {*}$worst [llength [dict get $groups $key]] $class]
 }
 
-# Report every group, and judge the arithmetic and table groups against the window
+# Report every group, and judge those that hold arithmetic or a table against the window
 set report [open $::env(FLOW_REPORT) w]
-puts $report "# window $low to $high ps; arithmetic: a cone holds $adder_minimum or more FA, HA, MAJ, XOR or XNOR cells;"
-puts $report "# table: a cone decodes $table_inputs or more inputs through at least as many logic cells"
-puts $report [format "%-12s %-64s %5s %5s %-10s %6s %5s %6s %9s  %-26s %s" \
-  unit path stage ends class adders gates inputs slack_ps mark "worst endpoint"]
+puts $report "# window $low to $high ps; judged: a register holds a multiplier, an adder other than an index step, or a table"
+puts $report [format "%-12s %-56s %-28s %5s %-10s %9s  %-26s %s" \
+  unit path group ends class slack_ps mark "worst endpoint"]
 set judged 0
 set outside 0
-foreach key [lsort -index 0 [lsort -index 2 -integer [lsort -index 1 [dict keys $results]]]] {
-  lassign $key unit path stage
-  lassign [dict get $results $key] slack name count class adders gates inputs
-  if {$class eq "none"} {
-    set mark "not judged: no arithmetic"
+foreach key [lsort -index 0 [lsort -index 3 -integer -decreasing [lsort -index 2 -dictionary [lsort -index 1 [dict keys $results]]]]] {
+  lassign $key unit path group is_judged
+  lassign [dict get $results $key] slack name count class
+  if {!$is_judged} {
+    set mark [expr {$class eq "index" ? "not judged: index register" : "not judged: no arithmetic"}]
   } else {
     incr judged
     set mark [expr {$slack < $low ? "under" : ($slack > $high ? "over" : "in window")}]
@@ -206,25 +233,25 @@ foreach key [lsort -index 0 [lsort -index 2 -integer [lsort -index 1 [dict keys 
       incr outside
     }
   }
-  puts $report [format "%-12s %-64s %5d %5d %-10s %6d %5d %6d %9.1f  %-26s %s" \
-    $unit $path $stage $count $class $adders $gates $inputs $slack $mark $name]
+  puts $report [format "%-12s %-56s %-28s %5d %-10s %9.1f  %-26s %s" \
+    $unit $path $group $count $class $slack $mark $name]
 }
 close $report
-puts "stage slack: $judged of [dict size $results] stages judged, report in $::env(FLOW_REPORT)"
+puts "stage slack: $judged of [dict size $results] register groups judged, report in $::env(FLOW_REPORT)"
 foreach unit $units {
   set worst {}
   set best {}
   dict for {key result} $results {
-    if {[lindex $key 0] eq $unit && [lindex $result 3] ne "none"} {
+    if {[lindex $key 0] eq $unit && [lindex $key 3]} {
       set slack [lindex $result 0]
       set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
       set best [expr {$best eq "" ? $slack : max($best, $slack)}]
     }
   }
   if {$worst eq ""} {
-    puts [format "stage slack: %-12s no judged stage" $unit]
+    puts [format "stage slack: %-12s no judged group" $unit]
   } else {
-    puts [format "stage slack: %-12s judged stages from %.1f to %.1f ps" $unit $worst $best]
+    puts [format "stage slack: %-12s judged groups from %.1f to %.1f ps" $unit $worst $best]
   }
 }
 
@@ -235,11 +262,11 @@ foreach name $constants {
 foreach item $unparsed {
   puts "stage slack: unparsed $item"
 }
-dict for {problem name} $problems {
-  puts "stage slack: unclassified cone source $problem, first seen from $name"
+foreach name $unplaced {
+  puts "stage slack: not in the cone list: $name"
 }
-check [expr {[llength $unparsed] == 0}] "[llength $unparsed] stage endpoints without a timed setup slack"
-check [expr {[dict size $problems] == 0}] "[dict size $problems] unclassified sources in the fan-in cones"
-check [expr {$judged > 0}] "$judged stages hold arithmetic or table logic"
-check [expr {$outside == 0}] "$outside of $judged judged stages lie outside $low to $high ps"
+check [expr {[llength $unplaced] == 0}] "[llength $unplaced] registers of the units missing from the cone list"
+check [expr {[llength $unparsed] == 0}] "[llength $unparsed] endpoints without a timed setup slack"
+check [expr {$judged > 0}] "$judged register groups hold arithmetic or a table"
+check [expr {$outside == 0}] "$outside of $judged judged register groups lie outside $low to $high ps"
 finish "stage slack"
