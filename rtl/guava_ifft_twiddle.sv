@@ -33,42 +33,80 @@ module guava_ifft_twiddle #(
     .gated_clock (step_clock)
   );
 
-  reg [COUNT_BITS-1:0]  position;
+  // Pairs 1 to 3 count the position of the angle register itself, one behind
+  // pair 0, whose angle register loads the product of the position.
+  localparam [COUNT_BITS-1:0] START_POSITION = (PAIR == 0) ? FIRST_POSITION + 1'b1 : FIRST_POSITION;
 
-  // angle of the next position: column times row, scaled to 4096 steps
-  wire [COLUMN_BITS-1:0] column = position[COLUMN_BITS-1:0];
-  wire                   row_odd = position[COUNT_BITS-1];
-  wire                   row_double = position[COLUMN_BITS];
-  wire [COLUMN_BITS+1:0] product = ({2'b00, column} & {(COLUMN_BITS + 2){row_odd}}) + ({1'b0, column, 1'b0} & {(COLUMN_BITS + 2){row_double}});
+  reg  [COUNT_BITS-1:0] position;
+  wire [COUNT_BITS-1:0] position_next = position + 1'b1;
 
   always @(posedge step_clock) begin
     if (reset | restart) begin
-      position <= FIRST_POSITION + 1'b1;
+      position <= START_POSITION;
     end else begin
-      position <= position + 1'b1;
+      position <= position_next;
     end
   end
 
-  // Keep eight copies of the angle, since its low bits reach the table
-  // columns through plain wires.
-  localparam integer ANGLE_COPIES = 8;
+  // Pair 1 forms the angle from the next position, so that the increment
+  // and the product fill the angle register's cycle. Pairs 2 and 3 carry the
+  // position on three plain ranks and form angle, table and twiddle factors
+  // behind them, in the pre-add cycle: their angles have at most six bits,
+  // and any rank of their own would hold a few gates only (stage-slack
+  // report of E1).
+  localparam CARRIED = (PAIR >= 2);
+  wire [COUNT_BITS-1:0] angle_position;
+
+  generate
+    if (CARRIED) begin : g_carried
+      reg [COUNT_BITS-1:0] stage1_position;
+      reg [COUNT_BITS-1:0] stage2_position;
+      reg [COUNT_BITS-1:0] stage3_position;
+
+      always @(posedge clock) begin
+        stage1_position <= position;
+        stage2_position <= stage1_position;
+        stage3_position <= stage2_position;
+      end
+
+      assign angle_position = stage3_position;
+    end else if (PAIR == 1) begin : g_next
+      assign angle_position = position_next;
+    end else begin : g_current
+      assign angle_position = position;
+    end
+  endgenerate
+
+  // angle: column times row, scaled to 4096 steps
+  wire [COLUMN_BITS-1:0] column = angle_position[COLUMN_BITS-1:0];
+  wire                   row_odd = angle_position[COUNT_BITS-1];
+  wire                   row_double = angle_position[COLUMN_BITS];
+  wire [COLUMN_BITS+1:0] product = ({2'b00, column} & {(COLUMN_BITS + 2){row_odd}}) + ({1'b0, column, 1'b0} & {(COLUMN_BITS + 2){row_double}});
+
+  // Keep eight copies of a registered angle, since its low bits reach the
+  // table columns through plain wires.
+  localparam integer ANGLE_COPIES = CARRIED ? 1 : 8;
   wire [12*ANGLE_COPIES-1:0] angle;
 
   genvar copy;
   generate
-    for (copy = 0; copy < ANGLE_COPIES; copy = copy + 1) begin : g_angle
-      reg [COLUMN_BITS+1:0] angle_steps;
+    if (CARRIED) begin : g_angle_open
+      assign angle = {product, {(2 + 2 * PAIR){1'b0}}};
+    end else begin : g_angle_registers
+      for (copy = 0; copy < ANGLE_COPIES; copy = copy + 1) begin : g_angle
+        reg [COLUMN_BITS+1:0] angle_steps;
 
-      always @(posedge step_clock) begin
-        if (reset | restart) begin
-          angle_steps <= 0;
-        end else begin
-          angle_steps <= product;
+        always @(posedge step_clock) begin
+          if (reset | restart) begin
+            angle_steps <= 0;
+          end else begin
+            angle_steps <= product;
+          end
         end
-      end
 
-      // angle in steps of 2 pi / 4096
-      assign angle[12*copy +: 12] = {angle_steps, {(2 + 2 * PAIR){1'b0}}};
+        // angle in steps of 2 pi / 4096
+        assign angle[12*copy +: 12] = {angle_steps, {(2 + 2 * PAIR){1'b0}}};
+      end
     end
   endgenerate
 
@@ -78,13 +116,14 @@ module guava_ifft_twiddle #(
   // The table of pair 0 (256 angles) fills a cycle together with the fold,
   // and the table of pair 1 (64 angles) only together with the fold and the
   // select, so their ranks move behind the result (stage-slack report of
-  // R35). The tables of pairs 2 and 3 decode at most four angle bits.
-  localparam integer LATE_RANKS = (PAIR == 0) ? 1 : (PAIR == 1) ? 2 : 0;
+  // R35). Pairs 2 and 3 use the table without ranks.
+  localparam integer LATE_RANKS = (PAIR == 0) ? 1 : (PAIR == 1) ? 2 : 3;
 
   guava_sincos #(
     .ZERO_BITS    (2 + 2 * PAIR),
     .ANGLE_COPIES (ANGLE_COPIES),
-    .LATE_RANKS   (LATE_RANKS)
+    .LATE_RANKS   (LATE_RANKS),
+    .OPEN_RESULT  ((PAIR == 0) ? 1 : 0)
   ) u_sincos (
     .clock  (clock),
     .angle  (angle),
@@ -106,8 +145,39 @@ module guava_ifft_twiddle #(
   wire [16:0] data_sum = data_real_wide + data_imag_wide;
   wire [16:0] cosine_wide = {cosine[15], cosine};
   wire [16:0] sine_wide = {sine[15], sine};
-  wire [16:0] sine_less_cosine = sine_wide - cosine_wide;
-  wire [16:0] cosine_plus_sine = cosine_wide + sine_wide;
+  wire [16:0] table_difference = sine_wide - cosine_wide;
+  wire [16:0] table_sum = cosine_wide + sine_wide;
+
+  // Pair 0 registers the twiddle side already summed, in place of the
+  // table's output rank, whose select and negation alone left a third of the
+  // cycle unused (stage-slack report of R100). The cosine for the common
+  // product is formed again from the two sums, (c + s) - (s - c) = 2c, ahead
+  // of its copies, because a register of its own would hold the select alone
+  // (stage-slack report of R101).
+  wire [15:0] factor_cosine;
+  wire [16:0] sine_less_cosine;
+  wire [16:0] cosine_plus_sine;
+
+  generate
+    if (PAIR == 0) begin : g_summed
+      reg  [16:0] summed_difference;
+      reg  [16:0] summed_sum;
+      wire [17:0] cosine_twice = {summed_sum[16], summed_sum} - {summed_difference[16], summed_difference};
+
+      always @(posedge clock) begin
+        summed_difference <= table_difference;
+        summed_sum <= table_sum;
+      end
+
+      assign factor_cosine = cosine_twice[16:1];
+      assign sine_less_cosine = summed_difference;
+      assign cosine_plus_sine = summed_sum;
+    end else begin : g_table
+      assign factor_cosine = cosine;
+      assign sine_less_cosine = table_difference;
+      assign cosine_plus_sine = table_sum;
+    end
+  endgenerate
 
   // copy the data twice and the twiddle side three times for each partial product
   reg        stage2_valid;
@@ -155,12 +225,12 @@ module guava_ifft_twiddle #(
     stage2_imag_low_data_1 <= stage1_data[31:16];
     stage2_imag_high_data_0 <= stage1_data[31:16];
     stage2_imag_high_data_1 <= stage1_data[31:16];
-    stage2_common_low_factor_0 <= cosine[7:0];
-    stage2_common_low_factor_1 <= cosine[7:0];
-    stage2_common_low_factor_2 <= cosine[7:0];
-    stage2_common_high_factor_0 <= cosine[15:8];
-    stage2_common_high_factor_1 <= cosine[15:8];
-    stage2_common_high_factor_2 <= cosine[15:8];
+    stage2_common_low_factor_0 <= factor_cosine[7:0];
+    stage2_common_low_factor_1 <= factor_cosine[7:0];
+    stage2_common_low_factor_2 <= factor_cosine[7:0];
+    stage2_common_high_factor_0 <= factor_cosine[15:8];
+    stage2_common_high_factor_1 <= factor_cosine[15:8];
+    stage2_common_high_factor_2 <= factor_cosine[15:8];
     stage2_real_low_factor_0 <= sine_less_cosine[7:0];
     stage2_real_low_factor_1 <= sine_less_cosine[7:0];
     stage2_real_low_factor_2 <= sine_less_cosine[7:0];

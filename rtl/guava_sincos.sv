@@ -7,8 +7,12 @@ module guava_sincos #(
   // callers whose small tables leave most of a cycle unused. The latency
   // stays three cycles. 0: fold, table and select each end on a rank;
   // 1: the fold and the table share the first cycle; 2: the fold, the table
-  // and the select share it, and the last two ranks carry the result.
-  parameter integer LATE_RANKS = 0
+  // and the select share it, and the last two ranks carry the result;
+  // 3: no rank, for a caller that carries the angle three cycles itself.
+  parameter integer LATE_RANKS = 0,
+  // With LATE_RANKS 0 or 1, leave the result open for a caller that registers
+  // what it forms from it, in place of the output rank.
+  parameter integer OPEN_RESULT = 0
 ) (
   input  wire                      clock,
   input  wire [12*ANGLE_COPIES-1:0] angle,
@@ -45,7 +49,7 @@ module guava_sincos #(
       guava_sincos_column #(
         .COLUMN    (bit_index),
         .ZERO_BITS (ZERO_BITS),
-        .RANKS     (LATE_RANKS)
+        .RANKS     ((LATE_RANKS == 3) ? 2 : LATE_RANKS)
       ) u_cosine (
         .clock  (clock),
         .folded (folded[10*((2*bit_index) % ANGLE_COPIES) +: 10]),
@@ -55,7 +59,7 @@ module guava_sincos #(
       guava_sincos_column #(
         .COLUMN    (15 + bit_index),
         .ZERO_BITS (ZERO_BITS),
-        .RANKS     (LATE_RANKS)
+        .RANKS     ((LATE_RANKS == 3) ? 2 : LATE_RANKS)
       ) u_sine (
         .clock  (clock),
         .folded (folded[10*((2*bit_index + 1) % ANGLE_COPIES) +: 10]),
@@ -149,6 +153,22 @@ module guava_sincos #(
         stage2_sine <= stage1_sine;
         cosine <= stage2_cosine;
         sine <= stage2_sine;
+      end
+    end else if (LATE_RANKS == 3) begin : g_open_result
+      assign result_cosine_select = cosine_select;
+      assign result_sine_select = sine_select;
+
+      always @(*) begin
+        cosine = cosine_result;
+        sine = sine_result;
+      end
+    end else if (OPEN_RESULT != 0) begin : g_open_output
+      assign result_cosine_select = stage2_cosine_select;
+      assign result_sine_select = stage2_sine_select;
+
+      always @(*) begin
+        cosine = cosine_result;
+        sine = sine_result;
       end
     end else begin : g_result
       assign result_cosine_select = stage2_cosine_select;

@@ -6,10 +6,14 @@ module sincos_tb;
   always #0.5 clock = ~clock;
 
   // One design for each arrangement: LATE_RANKS 0 to 2 on every angle, and
-  // the two arrangements of the IFFT's twiddles on angles in steps of 4 and 16.
-  localparam integer DESIGNS = 5;
-  localparam [5*DESIGNS-1:0] ZERO_BITS_OF = {5'd4, 5'd2, 5'd0, 5'd0, 5'd0};
-  localparam [5*DESIGNS-1:0] LATE_RANKS_OF = {5'd2, 5'd1, 5'd2, 5'd1, 5'd0};
+  // the four arrangements of the IFFT's twiddles on angles in steps of 4, 16,
+  // 64 and 256. With LATE_RANKS 3 the angle is carried on three ranks here,
+  // as the twiddle carries its position. With OPEN_RESULT the output rank
+  // is here, as the twiddle of pair 0 has it.
+  localparam integer DESIGNS = 7;
+  localparam [5*DESIGNS-1:0] ZERO_BITS_OF = {5'd8, 5'd6, 5'd4, 5'd2, 5'd0, 5'd0, 5'd0};
+  localparam [5*DESIGNS-1:0] LATE_RANKS_OF = {5'd3, 5'd3, 5'd2, 5'd1, 5'd2, 5'd1, 5'd0};
+  localparam [DESIGNS-1:0] OPEN_RESULT_OF = 7'b0001000;
 
   reg  [11:0] angle = 12'd0;
   wire [32*DESIGNS-1:0] results;
@@ -26,19 +30,52 @@ module sincos_tb;
     for (d = 0; d < DESIGNS; d = d + 1) begin : g_design
       localparam integer ZERO_BITS = ZERO_BITS_OF[5*d +: 5];
       localparam integer LATE_RANKS = LATE_RANKS_OF[5*d +: 5];
-      wire [11:0] design_angle = angle & ~((12'd1 << ZERO_BITS) - 12'd1);
+      localparam integer OPEN_RESULT = OPEN_RESULT_OF[d];
+      localparam integer COPIES = (ZERO_BITS > 0 && LATE_RANKS < 3) ? 8 : 1;
+      wire [31:0] table_result;
+      wire [11:0] masked_angle = angle & ~((12'd1 << ZERO_BITS) - 12'd1);
+      wire [11:0] design_angle;
+
+      if (LATE_RANKS == 3) begin : g_carried
+        reg [11:0] stage1_angle;
+        reg [11:0] stage2_angle;
+        reg [11:0] stage3_angle;
+
+        always @(posedge clock) begin
+          stage1_angle <= masked_angle;
+          stage2_angle <= stage1_angle;
+          stage3_angle <= stage2_angle;
+        end
+
+        assign design_angle = stage3_angle;
+      end else begin : g_direct
+        assign design_angle = masked_angle;
+      end
 
       // several angle copies where a twiddle passes them
       guava_sincos #(
         .ZERO_BITS    (ZERO_BITS),
-        .ANGLE_COPIES (ZERO_BITS > 0 ? 8 : 1),
-        .LATE_RANKS   (LATE_RANKS)
+        .ANGLE_COPIES (COPIES),
+        .LATE_RANKS   (LATE_RANKS),
+        .OPEN_RESULT  (OPEN_RESULT)
       ) dut (
         .clock  (clock),
-        .angle  ({(ZERO_BITS > 0 ? 8 : 1){design_angle}}),
-        .cosine (results[32*d +: 16]),
-        .sine   (results[32*d + 16 +: 16])
+        .angle  ({COPIES{design_angle}}),
+        .cosine (table_result[15:0]),
+        .sine   (table_result[31:16])
       );
+
+      if (OPEN_RESULT != 0) begin : g_output_rank
+        reg [31:0] output_rank;
+
+        always @(posedge clock) begin
+          output_rank <= table_result;
+        end
+
+        assign results[32*d +: 32] = output_rank;
+      end else begin : g_output
+        assign results[32*d +: 32] = table_result;
+      end
     end
   endgenerate
 
