@@ -15,11 +15,13 @@ module guava_canceller_peak (
   output wire [127:0] rebuilt
 );
 
-  // phase step 64k + delta in units of 2**-4 of 2*pi/4096
-  reg [15:0] step;
+  // Phase step 64k + delta in units of 2**-4 of 2*pi/4096, held negated, so
+  // that the negation fills the step register's cycle and the phase only adds
+  // (stage-slack report of R100).
+  reg [15:0] step_negated;
 
   always @(posedge amplitude_clock) begin
-    step <= {peak_bin, 6'd0} + {{10{peak_delta[5]}}, peak_delta};
+    step_negated <= 16'd0 - ({peak_bin, 6'd0} + {{10{peak_delta[5]}}, peak_delta});
   end
 
   // Start the phase at half an LSB of the angle, so that its top 12 bits
@@ -27,7 +29,7 @@ module guava_canceller_peak (
   reg [15:0] stage0_phase;
 
   always @(posedge phase_clock) begin
-    stage0_phase <= tone_valid ? stage0_phase - step : 16'd8;
+    stage0_phase <= tone_valid ? stage0_phase + step_negated : 16'd8;
   end
 
   // add the stored angle, negated for the mirror by inversion and a carry in
