@@ -38,6 +38,7 @@ module guava_bank_select
 
   input  wire         register_request,
   input  wire [1:0]   register_select,
+  input  wire [1:0]   register_lane_select,
   input  wire [1:0]   register_antenna,
   input  wire         register_write,
   input  wire [7:0]   register_address,
@@ -169,7 +170,8 @@ module guava_bank_select
                            search_profile_enable ? search_profile_address : register_address;
   assign profile_write_data = power_profile_write_data;
 
-  // read data selects, one copy for each byte lane to bound fanout
+  // read data selects, one copy for each byte lane to bound fanout, the
+  // bank selects loaded from a register of their own
   reg [1:0] rotator_antenna_copy [0:15];
   reg [1:0] register_antenna_copy [0:15];
   reg [1:0] register_select_copy [0:15];
@@ -179,7 +181,7 @@ module guava_bank_select
     for (copy = 0; copy < 16; copy = copy + 1) begin
       rotator_antenna_copy[copy] <= rotator_residual_antenna;
       register_antenna_copy[copy] <= register_antenna;
-      register_select_copy[copy] <= register_select;
+      register_select_copy[copy] <= register_lane_select;
     end
   end
 

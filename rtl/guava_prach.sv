@@ -190,6 +190,7 @@ module guava_prach
   // register access to the banks
   wire         register_bank_request;
   wire [1:0]   register_bank_select;
+  wire [1:0]   register_bank_lane_select;
   wire [1:0]   register_bank_antenna;
   wire         register_bank_write;
   wire [7:0]   register_bank_address;
@@ -465,6 +466,7 @@ module guava_prach
     .neighbor_left_last (neighbor_left_last),
     .bank_request       (register_bank_request),
     .bank_select        (register_bank_select),
+    .bank_lane_select   (register_bank_lane_select),
     .bank_antenna       (register_bank_antenna),
     .bank_write         (register_bank_write),
     .bank_address       (register_bank_address),
@@ -531,6 +533,7 @@ module guava_prach
     .search_profile_address    (search_profile_address),
     .register_request          (register_bank_request),
     .register_select           (register_bank_select),
+    .register_lane_select      (register_bank_lane_select),
     .register_antenna          (register_bank_antenna),
     .register_write            (register_bank_write),
     .register_address          (register_bank_address),

@@ -41,6 +41,7 @@ module guava_registers (
 
   output reg          bank_request,
   output reg  [1:0]   bank_select,
+  output reg  [1:0]   bank_lane_select,
   output reg  [1:0]   bank_antenna,
   output reg          bank_write,
   output reg  [7:0]   bank_address,
@@ -390,15 +391,19 @@ module guava_registers (
     bank_antenna <= window_residual ? request_address[11:10] : 2'd0;
     if (window_residual) begin
       bank_select <= BANK_RESIDUAL;
+      bank_lane_select <= BANK_RESIDUAL;
       bank_address <= request_address[9:2];
     end else if (window_roots) begin
       bank_select <= BANK_ROOTS;
+      bank_lane_select <= BANK_ROOTS;
       bank_address <= request_address[9:2];
     end else if (window_profile) begin
       bank_select <= BANK_PROFILE;
+      bank_lane_select <= BANK_PROFILE;
       bank_address <= request_address[7:0];
     end else begin
       bank_select <= BANK_ROOTS;
+      bank_lane_select <= BANK_ROOTS;
       bank_address <= root_word_address;
     end
     window_lane_copy[0] <= window_profile ? 4'd0 : window_lane_hot;

@@ -65,6 +65,7 @@ module registers_tb;
 
   wire         bank_request;
   wire [1:0]   bank_select;
+  wire [1:0]   bank_lane_select;
   wire [1:0]   bank_antenna;
   wire         bank_write;
   wire [7:0]   bank_address;
@@ -110,6 +111,7 @@ module registers_tb;
     .neighbor_left_last (neighbor_left_last),
     .bank_request       (bank_request),
     .bank_select        (bank_select),
+    .bank_lane_select   (bank_lane_select),
     .bank_antenna       (bank_antenna),
     .bank_write         (bank_write),
     .bank_address       (bank_address),
@@ -194,6 +196,7 @@ module registers_tb;
     .profile_read_data             (profile_read_data),
     .register_request              (bank_request),
     .register_select               (bank_select),
+    .register_lane_select          (bank_lane_select),
     .register_antenna              (bank_antenna),
     .register_write                (bank_write),
     .register_address              (bank_address),
