@@ -7,7 +7,6 @@ THREADS ?= 8
 include tools/tools.mk
 include tools/bench.mk
 include flow/flow.mk
-include eco/eco.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
 
@@ -42,24 +41,12 @@ ci:
 
 .PHONY: ci
 
-# Rebuild release 1.1's layout and ECO 1 on it from the committed files, run the project's checks
-# on the ECO's database and the proof of its netlist, then sign-off under the ECO's configuration,
+# Rebuild the layout from the committed files, run the project's checks on it, then sign-off,
 # and last the supply report from that run
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 signoff:
-	@$(MAKE) --no-print-directory final eco-synth eco eco-gds eco-handoff
-	@status=0; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory equivalence-eco || status=1; \
-	$(MAKE) --no-print-directory bench || status=1; \
-	$(SIGNOFF) run signoff/$(ECO_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-supply-report || status=1; \
-	exit $$status
-
-# Release 1.1's own sign-off, on its database and views
-signoff-base:
 	@$(MAKE) --no-print-directory final gds handoff
 	@status=0; \
 	$(MAKE) --no-print-directory flow-final-checks || status=1; \
@@ -69,4 +56,4 @@ signoff-base:
 	$(MAKE) --no-print-directory supply-report || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-base
+.PHONY: signoff

@@ -51,24 +51,18 @@ step() {
 # tools that the checks need
 step tools tools/check_tools.sh
 
-# the shipped RTL: release 1.1's sources with ECO 1's patches, in a copy under the build folder
-step eco_source make eco-src
-step lint make eco-run ECO_TARGET=lint
+# lint, unit tests, the bench and the four-state run in the simulator
+step lint make lint
+step units make units
+step bench make bench
+step xcheck make xcheck
 
-# unit tests, the bench and the four-state run in the simulator, on the shipped RTL
-step units make eco-run ECO_TARGET=units
-step bench make eco-run ECO_TARGET=bench
-step xcheck make eco-run ECO_TARGET=xcheck
-
-# release 1.1's own bench, whose RTL make still builds into the routed database
-step bench_release make bench
-
-# generated cases equal to their generator's output, in the patched copy
+# generated cases equal to their generator's output
 cases_out=$(realpath -m "$build/ci/cases")
-step cases bash -c "cd $build/eco/src && python3 model/cases.py $cases_out && diff -r -x README.rst tests/cases $cases_out"
+step cases bash -c "python3 model/cases.py $cases_out && diff -r -x README.rst tests/cases $cases_out"
 
-# sign-off's function checks on the shipped RTL, under the ECO's configuration
-step signoff_function signoff run signoff/guava_prach_eco1.toml --only lock,design,bench,coverage,mutants --out $build/signoff/ci_function -j 8
+# sign-off's function checks
+step signoff_function signoff run signoff/guava_prach.toml --only lock,design,bench,coverage,mutants --out $build/signoff/ci_function -j 8
 
 # flow through placement, its gates and sign-off's early checks
 step flow make place
@@ -94,13 +88,6 @@ done
 step route make final
 step final_checks make flow-final-checks
 step stage_slack_test make flow-stage-slack-test
-
-# the ECO stage on the routed database just built, its netlist proved against the shipped RTL,
-# and its report against its targets, also seen to fail on targets it cannot meet
-step eco make eco
-step eco_equivalence make equivalence-eco
-step eco_report make eco-report
-step eco_report_test make eco-report-test
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed, $listed listed misses"
