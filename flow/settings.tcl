@@ -270,8 +270,10 @@ set route_setup_margin_final 5
 set hold_margin_final 5
 
 # Leakage recovery on the routes
-# Cells move up a threshold-voltage flavour where every path through them keeps 150 ps of
+# Cells move up a threshold-voltage flavour where every path through them keeps 100 ps of
 # setup slack at the slow corner, inside the stage-slack window of 0 to 250 ps; the guards
-# take the widest margins first, so that few swaps are taken back.
-set recover_floor 150
+# take the widest margins first, so that few swaps are taken back. With a floor of 150 ps,
+# SLVT cells that the sine and cosine selects share with the fold paths at 150 to 160 ps
+# stayed, and the selects ended at 255 to 289 ps (R100, R101).
+set recover_floor 100
 set recover_guards {300 150 60 20 0}
