@@ -471,15 +471,19 @@ Script                         Rule                                             
                                sinks, counted through buffers and inverters
 ``unit_slack.tcl``             Worst setup slack at least −47 ps, with the late paths       25.7 ps
                                grouped by unit
-``stage_slack.tcl``            Every ``stage<N>_`` stage of ``u_rotator``, ``u_ifft`` and   fail, 28 of
-                               ``u_canceller`` ends with 0 to 250 ps of setup slack         74 stages
+``stage_slack.tcl``            Every judged register group of ``u_rotator``, ``u_ifft``     fail, 28 of
+                               and ``u_canceller`` ends with 0 to 250 ps of setup slack,    74 stages
+                               and every register of the three units is in the cone list
 =============================  ===========================================================  ============
 
 The last two rows are the specification's targets after routing. At
 placement they show where the RTL stands. In the trial, 175 registers drive
 up to 54 sinks, most of them the index copies of the cosine and sine tables,
 and all 28 stages outside the window have more than 250 ps to spare, none
-less than zero.
+less than zero. The trial's stage-slack check took only the registers named
+``stage<N>_``, so its 74 stages are not the register groups that the check
+judges now (specification, section Timing targets). A register missing from
+the cone list has not been seen to fail the check here.
 
 Timing at placement
 -------------------

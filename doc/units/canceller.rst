@@ -54,8 +54,10 @@ accumulated modulo 2\ :sup:`22`. The angle is rounded half up to 12 bits:
 
 Because the low six bits of S are zero, the hardware keeps a 16-bit phase
 register per peak that starts at 8 (half an LSB of the angle) and decreases
-by 64k + δ for every tone. Bits 15 to 4 of this register added to ±θ(n) give
-φ exactly. The cosine and sine come from the shared table of ``guava_sincos``.
+by 64k + δ for every tone. Bits 15 to 4 of the phase register added to
+±θ(n) give φ exactly. Each peak's step register holds the negated step
+−(64k + δ) modulo 2\ :sup:`16`, so the phase register adds it. The cosine
+and sine come from the shared table of ``guava_sincos``.
 
 .. rubric:: Arithmetic
 
@@ -138,8 +140,8 @@ n + 10       ``stage7_rebuilt`` of lane n mod 4  R of the four antennas
 14 + 4m      ``stage8_residual``                 New word m, written in this cycle
 ===========  ==================================  =============================================
 
-The amplitude and the step 64k + δ are loaded in cycle 0, and a + b,
-b − a and a copy of a one cycle later.
+The amplitude and the negated step (``step_negated``) are loaded in cycle
+0, and a + b, b − a and a copy of a one cycle later.
 
 .. rubric:: Handshake, reset and errors
 

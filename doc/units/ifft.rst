@@ -117,9 +117,43 @@ Each twiddle multiplier (4)         5       ``stage1`` align, ``stage2`` pre-add
 Total                               41
 ==================================  ======  ==============================================
 
-Each twiddle table is a ``guava_sincos`` whose angle register runs one step
-ahead, so the table output meets the data in the copy register without
-depending on the gaps.
+Each twiddle multiplier counts the positions of a block on the steps of the
+butterfly before it. Its last register on the steps (the angle register in
+pairs 0 and 1, the position in pairs 2 and 3) runs one step ahead of the
+data. The table reads that register in the cycle of the step that produces
+the sample, so the twiddle meets the sample in the pre-add cycle however
+the gaps fall. Three ranks lie between that register and the pre-add
+cycle. Each pair places its ``guava_sincos`` among them so
+that the table's logic fills the cycles that its angle width leaves.
+
+====================  ==============================  ==============================  ==============================
+Register or cycle     Pair 0                          Pair 1                          Pairs 2 and 3
+====================  ==============================  ==============================  ==============================
+Angle step            4                               16                              64 and 256
+``LATE_RANKS``        1, with the result open         2                               3
+On the steps          Position, and the angle of      Position, and the angle of      Position
+                      the position                    the next position
+Rank 1                Table value, after fold and     ``stage1_cosine`` and           ``stage1_position``
+                      table                           ``stage1_sine``, after fold,
+                                                      table and select
+Rank 2                Table value, one cycle later    ``stage2_cosine`` and           ``stage2_position``
+                                                      ``stage2_sine``
+Rank 3                ``summed_sum`` (c + s) and      ``cosine`` and ``sine``         ``stage3_position``
+                      ``summed_difference`` (s − c),
+                      after select and negation
+Pre-add cycle         c from the two sums             c + s and s − c                 Angle, fold, table, select,
+                                                                                      c + s and s − c
+====================  ==============================  ==============================  ==============================
+
+The angle step is in units of 2π/4096. In every pair the pre-add cycle also
+forms a + b and loads the copies. Pair 0 forms c for the common product as
+half of (c + s) − (s − c), which is exactly 2c, so its table needs no output
+rank of its own. Pair 1's position starts one lower than pair 0's, and its
+angle register loads the angle of the next position, so that the increment
+and the angle share that register's cycle. Pairs 2 and 3 have no angle
+register and no table register. Their position counter takes the place of
+the angle register, and the three position ranks take the place of the
+table's.
 
 .. rubric:: Handshake and errors
 
@@ -159,3 +193,12 @@ bit against the model, with its bin, antenna, last flag and the latency of
 checks the model against the exact inverse DFT on three random blocks that
 do not saturate: the largest error must stay within 6, 16 and 32 output
 LSBs for the shifts 0x3E0, 0x2AA and 0x155.
+
+``make unit-sincos`` checks ``guava_sincos`` alone against the table of
+``model/trig.py`` in seven arrangements. Three take all 4,096 angles with
+``LATE_RANKS`` 0, 1 and 2, and the four twiddle arrangements of the table
+above take the angles in their own steps of 4, 16, 64 and 256. For
+``LATE_RANKS`` 3 the testbench carries the angle on three ranks, as pairs 2
+and 3 carry their position, and for pair 0's open result it registers the
+output. Every result must match three cycles after its angle, 13,648
+results in all.

@@ -53,9 +53,12 @@ load multiplexer. The staging registers have a second select for their
 upper half, which keeps every select at 17 loads or fewer. The lane of a
 window read and the source of the result are chosen by one-hot selects with
 one copy for each byte of the result, because synthesis may tie one select
-to two inputs of a cell. The root
-commit computes the word address 84·slot + index at decode and writes the
-four staging registers as one 128-bit word.
+to two inputs of a cell. The bank command carries the bank select twice,
+to keep each register within the fanout limit of 24 sinks.
+``bank_select`` drives the grant and hit decode of ``u_bank_select``, and
+``bank_lane_select`` only the sixteen byte-lane copies of its read data
+select. The root commit computes the word address 84·slot + index at
+decode and writes the four staging registers as one 128-bit word.
 
 NEIGHBOR_LEFT (0x0008) was added in release 1.2. It has no decoded select
 and no flops of its own. Its hit is decoded from the captured address, which
