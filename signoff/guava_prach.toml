@@ -71,11 +71,12 @@ reason = "the core holds its answer from access_done until the next request, and
 
 # Scan chains that end on cfg_clk flops (chains 1 to 4): the stitch puts a chain's cfg_clk
 # flops last, in an order by location, so the flops at the ends follow the layout, and sign-off
-# takes no name here that ends no chain. R41 ends them on host_read_data[31] and [4],
-# hold_address[11] and hold_data[14]; S10 on R38 failed on an end that this list lacked.
+# takes no name here that ends no chain. R102 ends them on host_read_data[14] and [8],
+# hold_write and hold_data[16]; S10 on R38 and S20 on R102 failed on an end that this list
+# lacked.
 [[crossing]]
 scheme = "other"
-from = ["u_bridge.hold_address", "u_bridge.hold_data", "u_bridge.host_read_data"]
+from = ["u_bridge.hold_write", "u_bridge.hold_data", "u_bridge.host_read_data"]
 to = ["scan_out"]
 reason = "scan_out carries chain data only in the shift mode, where both clocks run at the shift clock; in the functional mode nothing reads it"
 
