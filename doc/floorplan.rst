@@ -482,8 +482,7 @@ up to 54 sinks, most of them the index copies of the cosine and sine tables,
 and all 28 stages outside the window have more than 250 ps to spare, none
 less than zero. The trial's stage-slack check took only the registers named
 ``stage<N>_``, so its 74 stages are not the register groups that the check
-judges now (specification, section Timing targets). A register missing from
-the cone list has not been seen to fail the check here.
+judges now (specification, section Timing targets).
 
 Timing at placement
 -------------------

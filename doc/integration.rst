@@ -9,10 +9,9 @@ supply, the clocks, resets and scan, and the port budgets that the block
 was closed against. The ports themselves are described in the interface
 specification, section Ports.
 
-Every figure names its run. R99 is the released layout of release 1.1, and
-S16 is the full sign-off run on it (see the README for its verdict). The
-pin spans are R26's where so marked; R99 keeps R26's outline and pin
-rules.
+Every figure names its run. R102 is the released layout of release 1.3,
+S21 is the full sign-off run on it (see the README for its verdict), and
+S20 ran the project's own checks on it.
 
 Outline
 -------
@@ -38,17 +37,17 @@ pin table of the floorplan document is the rule, and the view check holds
 the LEF to it.
 
 =====  ==========================================================  =====  =====  ==========================
-Edge   Ports                                                       Pins   Layer  Span in R26 (µm, centres)
+Edge   Ports                                                       Pins   Layer  Span in R102 (µm, centres)
 =====  ==========================================================  =====  =====  ==========================
 West   ``s_axis_tone_*``                                           37     M4     y = 79.020 to 82.476
-East   ``m_axis_detection_*``                                      67     M4     y = 75.084 to 94.092
+East   ``m_axis_detection_*``                                      67     M4     y = 71.244 to 94.476
 South  ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``    4      M5     x = 128.844 to 140.748
 South  ``cfg_*``, ``scan_en``, ``scan_in``, ``scan_out``           102    M5     x = 4.236 to 265.356
 North  none                                                        0
 =====  ==========================================================  =====  =====  ==========================
 
 The clocks and resets lie within 6 µm of the centre of the south edge, and
-no pin lies within 4.16 µm of a corner. The spans are R26's and can move
+no pin lies within 4.16 µm of a corner. The spans are R102's and can move
 with the placer's order in a later layout. The edge, layer and corner
 rules do not.
 
@@ -100,13 +99,13 @@ currents below, and keep each point at the supply within that budget.
 ==============================  ============================================  ======
 Figure                          Value                                         Run
 ==============================  ============================================  ======
-Power at the workload, TT       57.0 mW, 38.8 mW of it in the memories        S16
-Current on each rail            81.5 mA, 1.51 mA a feed point on average      S16
-Most current at one point       13.7 mA on VDD at (218.41, 158.41), 10.0 mA   S16
+Power at the workload, TT       56.7 mW, 38.8 mW of it in the memories        S21
+Current on each rail            80.9 mA, 1.50 mA a feed point on average      S21
+Most current at one point       13.7 mA on VDD at (218.41, 158.41), 10.0 mA   S21
                                 on VSS at (229.66, 139.66)
-Static drop, VDD                2.08%, 14.5 mV at ``u_ifft.u_delay64``         S16
-Static drop, VSS                2.44%, 17.1 mV at ``u_ifft.u_delay64``         S16
-Static drop in the logic        1.60% on VDD, 1.57% on VSS                    S16
+Static drop, VDD                2.08%, 14.5 mV at ``u_ifft.u_delay64``         S21
+Static drop, VSS                2.44%, 17.1 mV at ``u_ifft.u_delay64``         S21
+Static drop in the logic        1.56% on VDD, 1.56% on VSS                    S21
 ==============================  ============================================  ======
 
 The drop figures are sign-off's, with each memory counted at its own
@@ -136,23 +135,23 @@ cfg_clk   4 ns    120 ps setup,    driven by BUFx2_ASAP7_75t_R
 ========  ======  ===============  ============================  ==============================
 
 The insertion delays below are from the port to every clock pin, memory
-pins and lockup latches included, measured on R99 in S16 with its hand-off
+pins and lockup latches included, measured on R102 in S20 with its hand-off
 parasitics. You balance the SoC's tree to them.
 
 ========  ======  =============  ===========  ========
 Clock     Corner  Earliest (ps)  Latest (ps)  Run
 ========  ======  =============  ===========  ========
-core_clk  SS      295.6          370.7        S16
-core_clk  TT      219.1          276.8        S16
-core_clk  FF      174.9          223.4        S16
-cfg_clk   SS      146.7          173.0        S16
-cfg_clk   TT      104.9          123.8        S16
-cfg_clk   FF      81.0           95.9         S16
+core_clk  SS      294.5          365.6        S20
+core_clk  TT      217.8          270.4        S20
+core_clk  FF      174.0          217.1        S20
+cfg_clk   SS      156.4          190.0        S20
+cfg_clk   TT      111.5          135.4        S20
+cfg_clk   FF      86.0           104.5        S20
 ========  ======  =============  ===========  ========
 
-Sign-off reported a mean clock arrival of 331.8 ps at SS, 245.9 ps at TT
-and 196.9 ps at FF for ``core_clk``, and 158.7, 113.6 and 88.1 ps for
-``cfg_clk``, with a skew of 28.3 ps (S16). The port budgets below are
+Sign-off reported a mean clock arrival at the port registers of 333.4 ps
+at SS, 246.9 ps at TT and 197.4 ps at FF for ``core_clk``, and 173.0,
+123.7 and 96.1 ps for ``cfg_clk``, with a skew of 24.9 ps (S21). The port budgets below are
 counted from the mean clock arrival inside the block, so a SoC tree that
 is balanced to the mean arrival sees exactly those budgets.
 
@@ -197,8 +196,8 @@ models were written in the functional mode, so they hold these arcs:
 
 The view check confirms that every arc of both models fits its budget,
 with the insertion delay taken at whichever end of its range is worse.
-On the views of S16 the least margin was 32.4 ps at SS and 10.2 ps at FF,
-both on the input hold of ``cfg_wdata[12]``. Paths from the register
+On the views of S20 the least margin was 30.2 ps at SS and 10.5 ps at FF,
+both on the input hold of ``m_axis_detection_tready``. Paths from the register
 clock to the core clock, and back, are bounded to one core period (941 ps,
 10 ns in shift) with no hold check.
 
@@ -236,31 +235,27 @@ stitched by location. Every flop but the reset synchronizers is a scan flop
 (SDFH), and every memory wrapper holds the memory's enables low while
 ``scan_en`` is high.
 
-==========  =============  ==================  ===============================  ===================
-Chain       Scan flops     Scan flops          Clocks                           Ends on
-            (R99, 1.1)     (E1, 1.2)
-==========  =============  ==================  ===============================  ===================
-0, 5, 6     2,667 each     2,667 each          core_clk                         core_clk
-1, 2, 4     2,667 each     2,667 each          core_clk, then a lockup latch,   cfg_clk
-                                               then cfg_clk
-3           2,667          2,671               core_clk, then a lockup latch,   cfg_clk
-                                               then cfg_clk
-7           2,663          2,663               core_clk                         core_clk
-==========  =============  ==================  ===============================  ===================
+==========  ==========  ===============================  ===================
+Chain       Scan flops  Clocks                           Ends on
+==========  ==========  ===============================  ===================
+0, 5, 6     2,625 each  core_clk                         core_clk
+1 to 4      2,625 each  core_clk, then a lockup latch,   cfg_clk
+                        then cfg_clk
+7           2,623       core_clk                         core_clk
+==========  ==========  ===============================  ===================
 
-The final netlist of release 1.2 (E1) holds 21,336 scan flops and that of
-R99 21,332 (21,996 in R26 to R35), each with four lockup latches. Each
-lockup latch is a DLLx1 on ``core_clk`` between the last ``core_clk`` flop
-and the first ``cfg_clk`` flop of its chain. The scan flop has only an
+The final netlist of R102 holds 20,998 scan flops and four lockup latches.
+Each lockup latch is a DLLx1 on ``core_clk`` between the last ``core_clk``
+flop and the first ``cfg_clk`` flop of its chain. The scan flop has only an
 inverted output, so each chain passes its data on with a sense that
 depends on the inversions along it. The scan shift simulation finds each
 chain's sense from the netlist.
 
 To shift, you hold ``scan_en`` high and both resets released, and run both
 clocks as the shift clock, at 10 ns. The shift mode was signed off at that
-period with 3 ns budgets on every port, and had +4,842 ps of setup slack
-at SS (S16). The shift simulation ran ``cfg_clk`` 2 ns behind ``core_clk``
-and passed bit for bit through all eight chains of the final netlist of S16.
+period with 3 ns budgets on every port, and had +4,759 ps of setup slack
+at SS (S21). The shift simulation ran ``cfg_clk`` 2 ns behind ``core_clk``
+and passed bit for bit through all eight chains of the final netlist of S20.
 
 ``scan_en`` reaches every scan enable, clock gates included, through a
 buffer tree. The layout bounded that tree to settle within one core period
@@ -280,65 +275,36 @@ therefore rest on the typical models and are estimates:
 
 * Every path into or out of a memory at SS and FF, in sign-off and in the
   Liberty models of the block, hold into the memories at FF among them.
-* The power at the workload, of which 38.8 mW is the memories' (S16).
+* The power at the workload, of which 38.8 mW is the memories' (S21).
 * The static drop near the memories, where it is worst.
 
 The memories were taken as black boxes from their LEF in DRC and LVS.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with functional ECO 1, which tells firmware and
-the DSP cluster when a neighbor root left strong peaks in the residual.
-The ECO was made on the routed layout R99 as a scripted stage, so the
-outline, pins, supply grid, clocks, resets and port budgets above hold
-unchanged, and every cell of R99 other than fill keeps its master and
-place. For the SoC it changes the following.
+Release 1.3 is a new layout run, R102, from sources that hold functional
+ECO 1 of release 1.2. The outline, pin edges, layers and groups, the supply
+grid and its feed points, the clocks, resets and port budgets, the register
+map and the detection record of release 1.2 hold. For the SoC it changes
+the following.
 
-======================  ==================================================================
-Item                    Change
-======================  ==================================================================
-Register 0x0008         NEIGHBOR_LEFT, read-only (interface specification, section
-                        Registers). Release 1.1 answered a read of it with ``cfg_err``.
-Detection record        Bits 60:59 carry the flags of neighbor slots 1 and 0 in every
-                        record of an occasion, the empty record included.
-Scan chain 3            Four more scan flops (the flags) between ``u_sequencer.slot[1]``
-                        and ``u_sequencer.mirror``, all on ``core_clk``. Four inverting
-                        flops keep the chain's sense.
-Views                   GDS, netlist, SPEF and both Liberty models are new. The LEF is
-                        unchanged. The SDC's port budgets keep their values and may name
-                        other reference flops, since the clock arrivals moved slightly.
-======================  ==================================================================
+==============  ==================================================================
+Item            Change
+==============  ==================================================================
+Views           All six are new. In the LEF the pins keep their edges, layers and
+                groups, but their places within a group follow the new placement
+                (see `Pins`_).
+Scan chains     Stitched again by location: 20,998 scan flops in eight chains, with
+                other flops at their ends (see `Scan`_). Test patterns of release
+                1.2 do not apply.
+Timing          Insertion delays, mean arrivals and view margins as in the sections
+                above.
+==============  ==================================================================
 
-The figures of the sections above are S16's on R99. On the ECO's layout E1,
-S18 measured the same static drop (2.08% on VDD and 2.44% on VSS) and
-power (57.04 mW), the same mean clock arrivals within 0.2 ps, setup
-+28.3 ps at SS and hold +6.7 ps at FF. The new path from the flags to
-``m_axis_detection_tdata[60]`` is the worst output setup path at FF, with
-285.7 ps to spare.
-
-``make eco-handoff`` builds the views of release 1.2 into
-``build/eco/flow/handoff/``, and ``make eco-checks`` runs the view check,
-the scan shift and the project's other checks on them.
-
-The ECO's size
-~~~~~~~~~~~~~~
-
-The plan estimated four flops and about 50 logic cells, plus buffers and
-hold buffers. The targets allow that estimate and a little room:
-
-* Cells added, at most 60: the four flag registers, 50 logic cells, two
-  buffers for the long wires from the sequencer to the detection port's
-  buffers on the east edge, and four hold buffers.
-* Nets rerouted, at most 125: one new net for each added cell (60), the
-  existing nets that gain or lose a pin (54 by the plan: 22 register
-  outputs read by the set logic, 19 read by the register decode, the two
-  queue heads and two port nets, the six old D nets of the read path, the
-  chain's link, the clock leaf and the scan enable), and ten neighbours
-  whose wires the router moves.
-
-``scripts/eco_report.py`` counts both from the layouts before and after
-the ECO, and fails above either target.
+In release 1.2, ECO 1 added the four flag registers to chain 3 of release
+1.1's layout R99, whose other views it kept; its run record gives the
+details.
 
 Building and checking the views
 -------------------------------

@@ -430,18 +430,14 @@ of ``workload`` inverted in a copy of the case files, the run stops with
 ``occasion 0 record 2: got 81d0a404000900eb ... expected 81d0a404000900ea``
 and does not print ``BENCH PASS``.
 
-Release 1.2: neighbor peaks left
---------------------------------
+Neighbor peaks left
+-------------------
 
-Release 1.2 changes the RTL, the model, the cases, the testbench and three
-unit tests by the patches in ``eco/``, which ``make eco-src`` applies to a
-copy of the sources in ``build/eco/src``. ``make eco-run
-ECO_TARGET=bench`` runs the patched testbench on the patched RTL, and the
-same holds for ``units``, ``xcheck``, ``lint`` and ``cases``. The files of
-release 1.1 are not edited, so make still builds its layout. CI runs the
-patched units, bench, four-state check and case check, and sign-off's
-function checks under the ECO's configuration, and it also runs the bench
-of release 1.1.
+The neighbor-left flags came with functional ECO 1 in release 1.2, whose
+patches are now part of the sources, so the testbench, the cases and the
+unit tests below run on the RTL directly. The "Result against the RTL of
+release 1.1" column gives what each check printed on the RTL before the
+flags, from the run that introduced it.
 
 From release 1.2 the block flags a neighbor slot whose root or mirror
 search counted more peaks above THRESHOLD_NEIGHBOR than its ranked list
@@ -525,8 +521,8 @@ The new occasions lengthen four runs: ``windows`` to 196,251 cycles,
 ``core_reset`` to 213,242, ``cfg_reset`` to 128,604 and ``backpressure`` to
 213,454, all in the four-state simulator; the others grow by at most 153
 cycles from the extra reads, and ``passes`` stays the longest at 230,611.
-Sign-off's bench ran the twelve patched runs on the patched RTL, and its
-gate simulation on the patched RTL's netlist and on the ECO's, in S18.
+Sign-off's bench ran the twelve runs on this RTL, and its gate simulation
+on the synthesized and the final netlist of R102, in S21.
 
 The unit tests of the sequencer, the detection queue and the registers
 cover the new logic on their own. The sequencer test compares both flag
@@ -537,7 +533,7 @@ records for every flag value. The register test reads all sixteen values
 of NEIGHBOR_LEFT, a write to it, and reads whose perform cycle lies one
 cycle before, in and after ``occasion_start`` and ``occasion_done``. That
 last check covers at unit level the two cycles that the top-level
-testbench cannot place. Seventeen changes to a copy of the patched RTL (the
+testbench cannot place. Seventeen changes to a copy of the RTL (the
 set condition's comparison, the clears, the copy, the slot decode, the
 detection OR, the 0x0008 decode, the read-only rule and a registered read)
 each failed its unit test. The register unit has no register-port reset,
@@ -564,6 +560,8 @@ seven pass. CI runs both on the placed netlist.
 ===========================  ============================================  ======
 Netlist                      Result                                        Layout
 ===========================  ============================================  ======
+Final                        8 of 8 chains pass, 2,623 to 2,625 flops      R102
+Final, chain 3 cut           chain 3 fails alone                           R102
 Final                        8 of 8 chains pass, chain 3 with 2,671 flops  E1
 Final, chain 3 cut           chain 3 fails alone                           E1
 Final                        8 of 8 chains pass                            R99

@@ -108,6 +108,9 @@ R97    (none)    GDS                  --          --        --        137   1   
 R98    (none)    GDS                  --          --        --        137   0         --     --          steps cut near the other net; drop 3.78%
 R99    6018721   GDS                  +22.8       0         +10.0     137   0         107 k  16,786      0.08 µm near joints and pads; S16
 E1     fc2af22   ECO, GDS             +18.4       0         +7.4      --    0         107 k  16,792      ECO 1 on R99, extracted; see eco
+R100   (none)    GDS                  --          --        --        107   0         107 k  16,623      ECO 1 folded in, twiddles of pairs 1 to 3
+R101   (none)    GDS                  +19.3       0         +10.0     96    0         105 k  16,427      R100, step negated, pair 0 sums registered
+R102   c5b0fe4   GDS                  +20.9       0         +10.0     145   0         105 k  16,538      R101, c from sums, lane select, floor 100 ps; S20
 =====  ========  ===================  ==========  ========  ========  ====  ========  =====  ==========  ==========================================
 
 R5 and R7 ran on RTL that was not yet committed, R28 to R32 and R34 on settings
@@ -125,6 +128,7 @@ the runs that decided something.
 * `Closure <closure.rst>`_ (R27 to R94: static drop, overflow, stage slack, fanout, leakage recovery, piles)
 * `Sign-off <signoff.rst>`_ (S1 to S11, on R21, R22, R24, R26, R27, R33, R35, R38 and R41)
 * `ECO 1 <eco.rst>`_ (E1, the ECO stage on R99; its figures are the stage's own timer on extracted wires)
+* `Stage-slack selection <stage_slack.rst>`_ (the corrected check on E1, R100 to R102)
 
 CI-1 is ``make ci`` on a clean clone of commit 78e80ef, with the placement
 of R12 rebuilt from scratch: the same worst slack (+23.14 ps), die
