@@ -118,7 +118,9 @@ that were tried on top of commits da4c157 and ccaa70c and not committed, and R42
 on settings tried on top of d001c99, R41's code, from the floorplan on with R41's
 netlist, as were R75 to R79 on top of 3eefe37, R81 and R82 on top of c660ca4, R83 to R86 on top of
 c660ca4 and R88 to R93 on top of 716df01; their changes are listed in the closure
-record, and those of R48, R62 and R70 were committed for R74, and R80 is c660ca4; R87 is commit 716df01, whose changes R83 to R86 tried one by one, and R94 is commit 6d57a47. The records below explain
+record, and those of R48, R62 and R70 were committed for R74, and R80 is c660ca4; R87 is commit 716df01, whose changes R83 to R86 tried one by one, and R94 is commit 6d57a47. R100 and R101
+ran on RTL and settings tried on top of 8ec2e29, which commits a54643b to
+c5b0fe4 took for R102; the stage-slack record lists their changes. The records below explain
 the runs that decided something.
 
 * `First full synthesis <first_synthesis.rst>`_ (R5)
@@ -255,3 +257,12 @@ passed and nothing was listed, in 28 minutes while two DRC draws ran
 beside it. A first attempt stopped in the leakage recovery when the disk
 filled up, and was run again after old build folders were removed.
 
+CI-23 is ``make ci`` on a clean clone of commit c5b0fe4, R102's code, with
+the sources that hold ECO 1 and the corrected stage-slack check. CI now
+judges the sources directly, with no patched copy and no ECO step: 21
+steps passed and nothing was listed, in 29 minutes. Its layout equals the
+main build's R102 byte for byte (DEF SHA-256 ``0b06cd47...``, database
+``36cc910a...``)::
+
+   ci: failed: none
+   21 passed, 0 failed, 0 listed misses
