@@ -266,3 +266,7 @@ main build's R102 byte for byte (DEF SHA-256 ``0b06cd47...``, database
 
    ci: failed: none
    21 passed, 0 failed, 0 listed misses
+
+CI-24 is ``make ci`` on a clean clone of commit 95e4941, release 1.3's
+code with S20's and S21's records: the same 21 steps passed and nothing was
+listed, in 27 minutes.

@@ -218,8 +218,9 @@ signoff SIGNOFF_FLAGS=--record` in the main build at that code, and S21
 the sign-off alone on the same build after the crossing entry was mended
 (commit `7513a98`). CI-23 is `make ci` on a clean clone of `c5b0fe4`
 (21 passed, 0 failed, 0 listed misses, 29 minutes), which rebuilt R102 byte
-for byte. Later commits change the sign-off configuration's crossing entry,
-the documents and the run records. The sign-off runs are in the
+for byte, and CI-24 the same on `95e4941`, which holds S20's and S21's
+records (21 passed, 0 failed, 0 listed misses). Later commits change the
+sign-off configuration's crossing entry, the documents and the run records. The sign-off runs are in the
 [sign-off record](runs/signoff.rst).
 
 The size. The first full synthesis at `NPEAK` = 2 gave 91,294 cells against
